@@ -110,7 +110,9 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(call top_stage,5_2_route,drt,5_2_route.odb,$(TOP_BUILD)/5_1_grt.odb $(TOP_ROOT)/flow/dlu_top/tracks_check.tcl)
-	$(call top_stage,5_3_eco,eco,5_3_eco.odb,$(TOP_BUILD)/5_2_route.odb $(TOP_TIMING_INPUTS) \
+	$(call top_stage,5_3_shift,eco_shift,5_3_shift.odb,$(TOP_BUILD)/5_2_route.odb $(TOP_TIMING_INPUTS) \
+	  $(addprefix $(TOP_ROOT)/flow/dlu_top/,supplies.tcl tracks_check.tcl))
+	$(call top_stage,5_3_eco,eco,5_3_eco.odb,$(TOP_BUILD)/5_3_shift.odb $(TOP_TIMING_INPUTS) \
 	  $(addprefix $(TOP_ROOT)/flow/dlu_top/,supplies.tcl tracks_check.tcl))
 
 # FINAL DATABASE AND GDS

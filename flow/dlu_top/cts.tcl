@@ -189,29 +189,32 @@ estimate_parasitics -placement
 
 # CLOCK PIN SLEW
 # The clock pins must stay within 60 ps at the typical corner, about 85 ps here at the slow one, and
-# routing added up to 30 ps to these estimates. The tree builder leaves some buffers of the gated trees
-# at a branch point far from their registers, so a tree driver whose register pins pass 45 ps moves to
-# the centre of its loads when that is more than 15 um away, and is otherwise swapped for the next size
-# up.
+# routing added up to 30 ps to these estimates, so drivers of register pins over 45 ps are mended.
+# The tree builder leaves some buffers of the gated trees at a branch point far from their registers:
+# such a buffer moves to the centre of its loads when that is more than 15 um away. A register more
+# than 15 um from a driver that stays gets a copy of the driver of its own beside it, fed from the same
+# net, and any other driver is swapped for the next size up.
 set stronger {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
   BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R}
+set far [expr {15 * $dbu}]
 for {set round 0} {$round < 3} {incr round} {
-  set slow_drivers {}
+  set slow_pins {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max_rise] > 45.0} {
-      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-      lappend slow_drivers [get_full_name [get_cells -of_objects $driver]]
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend slow_pins [[[$iterm getNet] getFirstOutput] getInst] $iterm
     }
   }
-  foreach name [lsort -unique $slow_drivers] {
-    set inst [$block findInst $name]
+  dict for {inst iterms} $slow_pins {
+    set name [$inst getName]
     set cell [[$inst getMaster] getName]
+    set output [$inst findITerm [expr {[string match ICG* $cell] ? "GCLK" : "Y"}]]
     set sum_x 0
     set sum_y 0
     set loads 0
-    foreach iterm [[[$inst findITerm [expr {[string match ICG* $cell] ? "GCLK" : "Y"}]] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        lassign [$iterm getAvgXY] found x y
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] found x y
         incr sum_x $x
         incr sum_y $y
         incr loads
@@ -220,9 +223,31 @@ for {set round 0} {$round < 3} {incr round} {
     lassign [$inst getLocation] x y
     set centre_x [expr {$sum_x / $loads}]
     set centre_y [expr {$sum_y / $loads}]
-    if {[string match BUF* $cell] && abs($centre_x - $x) + abs($centre_y - $y) > 15 * $dbu} {
+    set outliers {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {abs($pin_x - $x) + abs($pin_y - $y) > $far} {
+        lappend outliers $iterm
+      }
+    }
+    if {[string match BUF* $cell] && abs($centre_x - $x) + abs($centre_y - $y) > $far} {
       $inst setLocation $centre_x $centre_y
       puts [format "%s: moved %.1f um to its loads" $name [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]]
+    } elseif {[string match BUF* $cell] && [llength $outliers]} {
+      foreach iterm $outliers {
+        set register [[$iterm getInst] getName]
+        set copy [odb::dbInst_create $block [$inst getMaster] ${register}_clk_leaf]
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        set net [odb::dbNet_create $block ${register}_clk]
+        $net setSigType CLOCK
+        [$copy findITerm Y] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        $copy setLocation $pin_x $pin_y
+        $copy setPlacementStatus PLACED
+        puts "$register: own copy of $name beside it"
+      }
     } elseif {[dict exists $stronger $cell]} {
       replace_cell [get_cells $name] [dict get $stronger $cell]
       puts "$name: $cell to [dict get $stronger $cell]"
