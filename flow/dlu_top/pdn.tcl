@@ -6,12 +6,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMPS
 # The chip's bumps stand on a 50 um grid centred on the die, VDD and VSS checkerboarded, so each rail's
-# bumps are 71 um apart. A pad is 16 um square on M9 and is widened to the M9 strap of its own net that
-# runs beside its column: VSS straps stand west of each column and VDD straps east of it.
+# bumps are 71 um apart. A pad is 16 um square on M9 and is joined to the M9 strap of its own net that
+# runs beside its column: VSS straps stand west of each column and VDD straps east of it. M9 is at most
+# 2 um wide in the deck's rules (M9.W.5), so every M9 shape is slotted: straps are fingers of 1.6 um
+# with 0.8 um between them, and a pad is seven such fingers joined by a bar at each end, the bars running
+# on to the fingers of its strap.
 set bump_pitch 50.0
 set pad_size 16.0
 set column_strap_gap 2.0
-set column_strap_width 4.0
+set finger_width 1.6
+set finger_gap 0.8
+set finger_pitch [expr {$finger_width + $finger_gap}]
+# A column strap is two fingers, 4 um across.
+set column_strap_width [expr {2 * $finger_width + $finger_gap}]
 
 set pdn_block [ord::get_db_block]
 set pdn_dbu [$pdn_block getDbUnitsPerMicron]
@@ -36,13 +43,23 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 1.0
-# pdngen's offset places the centre of a pair's first strap, and its spacing is from edge to edge.
-set column_strap_offset [expr {$first_column - $pad_size / 2 - $column_strap_gap - $column_strap_width / 2}]
-add_pdn_stripe -grid core -layer M9 -width $column_strap_width \
-  -spacing [expr {$pad_size + 2 * $column_strap_gap}] -pitch $bump_pitch \
-  -offset $column_strap_offset -starts_with GROUND
-add_pdn_stripe -grid core -layer M9 -width 5.0 -spacing 2.0 -pitch $bump_pitch \
-  -offset [expr {$first_column + $bump_pitch / 2 - 3.5}] -starts_with GROUND
+# pdngen's offset places the centre of a pair's first strap, and its spacing is from edge to edge. Each
+# call lays one finger of every strap, VSS first.
+set column_strap_centre [expr {$first_column - $pad_size / 2 - $column_strap_gap - $column_strap_width / 2}]
+set column_strap_distance [expr {$pad_size + 2 * $column_strap_gap + $column_strap_width}]
+foreach side {-0.5 0.5} {
+  add_pdn_stripe -grid core -layer M9 -width $finger_width \
+    -spacing [expr {$column_strap_distance - $finger_width}] -pitch $bump_pitch \
+    -offset [expr {$column_strap_centre + $side * $finger_pitch}] -starts_with GROUND
+}
+# Between the columns a VSS and a VDD strap of three fingers each stand 8 um apart, about the midpoint.
+set gap_strap_distance 8.0
+set gap_strap_centre [expr {$first_column + $bump_pitch / 2 - $gap_strap_distance / 2}]
+foreach side {-1 0 1} {
+  add_pdn_stripe -grid core -layer M9 -width $finger_width \
+    -spacing [expr {$gap_strap_distance - $finger_width}] -pitch $bump_pitch \
+    -offset [expr {$gap_strap_centre + $side * $finger_pitch}] -starts_with GROUND
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -69,9 +86,9 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # BUMP PADS
-# Each pad is added to its net's grid wires on M9 and is one of the net's block pins, which replace the
-# pins that pdngen leaves where rails and straps meet the die's edge. Its source points, a 3 x 3 grid
-# over the pad's 16 um square, are written for the IR-drop analysis.
+# Each pad is added to its net's grid wires on M9 as fingers and bars, which are also the boxes of one of
+# the net's block pins; these replace the pins that pdngen leaves where rails and straps meet the die's
+# edge. Its source points, a 3 x 3 grid on the pad's fingers, are written for the IR-drop analysis.
 set m9 [[[ord::get_db] getTech] findLayer M9]
 set sources [dict create VDD {} VSS {}]
 foreach net {VDD VSS} {
@@ -85,6 +102,12 @@ foreach net {VDD VSS} {
     odb::dbBPin_destroy $bpin
   }
 }
+proc to_dbu {value} {
+  global pdn_dbu
+  expr {round($value * $pdn_dbu)}
+}
+set finger_count [expr {int(floor(($pad_size + $finger_gap) / $finger_pitch + 1e-6))}]
+set fingers_span [expr {$finger_count * $finger_pitch - $finger_gap}]
 for {set column 0} {$column < $column_count} {incr column} {
   for {set row 0} {$row < $row_count} {incr row} {
     set x [expr {$first_column + $column * $bump_pitch}]
@@ -92,22 +115,33 @@ for {set column 0} {$column < $column_count} {incr column} {
     set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
     set reach [expr {$pad_size / 2 + $column_strap_gap + $column_strap_width}]
     if {$net eq "VDD"} {
-      set left [expr {$x - $pad_size / 2}]
+      set left [expr {$x - $fingers_span / 2}]
       set right [expr {$x + $reach}]
     } else {
       set left [expr {$x - $reach}]
-      set right [expr {$x + $pad_size / 2}]
+      set right [expr {$x + $fingers_span / 2}]
     }
-    set pad_box [list [expr {round($left * $pdn_dbu)}] [expr {round(($y - $pad_size / 2) * $pdn_dbu)}] \
-      [expr {round($right * $pdn_dbu)}] [expr {round(($y + $pad_size / 2) * $pdn_dbu)}]]
+    set bottom [expr {$y - $pad_size / 2}]
+    set top [expr {$y + $pad_size / 2}]
+    set boxes [list \
+      [list $left $bottom $right [expr {$bottom + $finger_width}]] \
+      [list $left [expr {$top - $finger_width}] $right $top]]
+    for {set finger 0} {$finger < $finger_count} {incr finger} {
+      set finger_left [expr {$x - $fingers_span / 2 + $finger * $finger_pitch}]
+      lappend boxes [list $finger_left $bottom [expr {$finger_left + $finger_width}] $top]
+    }
     set swire [lindex [[$pdn_block findNet $net] getSWires] 0]
-    odb::dbSBox_create $swire $m9 {*}$pad_box STRIPE
     set bpin [odb::dbBPin_create [$pdn_block findBTerm $net]]
-    odb::dbBox_create $bpin $m9 {*}$pad_box
+    foreach box $boxes {
+      set corners [lmap value $box {to_dbu $value}]
+      odb::dbSBox_create $swire $m9 {*}$corners STRIPE
+      odb::dbBox_create $bpin $m9 {*}$corners
+    }
     $bpin setPlacementStatus FIRM
-    foreach dx {-5.0 0.0 5.0} {
+    foreach finger [list 1 [expr {$finger_count / 2}] [expr {$finger_count - 2}]] {
+      set finger_x [expr {$x - $fingers_span / 2 + $finger * $finger_pitch + $finger_width / 2}]
       foreach dy {-5.0 0.0 5.0} {
-        dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {$x + $dx}] [expr {$y + $dy}]]
+        dict lappend sources $net [format {["M9", %.3f, %.3f]} $finger_x [expr {$y + $dy}]]
       }
     }
   }
@@ -116,7 +150,7 @@ for {set column 0} {$column < $column_count} {incr column} {
 # The sources go to the sign-off configuration, which includes the file.
 set source_file [open $::env(TOP_POWER_TOML) w]
 puts $source_file "# Generated by flow/dlu_top/pdn.tcl in the floorplan stage (make top-floorplan): $column_count x $row_count"
-puts $source_file "# bumps at $bump_pitch um, nine feed points on each $pad_size um pad. Change the generator, not this file."
+puts $source_file "# bumps at $bump_pitch um, nine feed points on the fingers of each $pad_size um pad. Change the generator, not this file."
 puts $source_file "\[power\]"
 foreach net {VDD VSS} {
   puts $source_file "sources.$net = \[[join [dict get $sources $net] {, }]\]"
