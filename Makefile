@@ -86,6 +86,13 @@ clock-latency:
 flat-timing:
 	CHECK_THREADS=$(CHECK_THREADS) tclsh scripts/flat_timing.tcl
 
+# WORST PATHS
+# The first path of each timing report of both levels' full sign-off runs, as committed excerpts.
+.PHONY: path-excerpts
+path-excerpts:
+	$(PYTHON) scripts/path_excerpts.py build/signoff/dlu_walk walk-signoff runs/paths/dlu_walk.rst
+	$(PYTHON) scripts/path_excerpts.py build/signoff/dlu_top top-signoff runs/paths/dlu_top.rst
+
 # CONTINUOUS INTEGRATION
 # Mutant proofs have a time-out, so the function checks run alone; the flow and the rate check share no
 # files and run side by side afterwards, each keeping its own order.
