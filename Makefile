@@ -38,7 +38,7 @@ rate:
 # IMPLEMENTATION THROUGH PLACEMENT
 place: walk-place walk-abstract-cts top-place
 
-pictures: walk-picture top-picture
+pictures: walk-picture top-picture top-gds-picture
 
 early: walk-early top-early
 

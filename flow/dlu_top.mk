@@ -183,6 +183,15 @@ top-picture-placed: top-place
 top-picture: top-final
 	$(call top_picture,picture_final,$(TOP_BUILD)/6_final.odb,$(TOP_BUILD)/dlu_top_final.png,$(TOP_ROOT)/flow/dlu_top/picture.tcl)
 
+# The README's picture is drawn from the merged GDS, so that the partitions' own cells and wires show.
+.PHONY: top-gds-picture
+top-gds-picture: top-final
+	@$(TOP_STAGE) gds_picture $(TOP_STAMPS) "$(TOP_BUILD)/dlu_top_gds.png" \
+	  "$(TOP_BUILD)/6_final.gds $(TOP_ROOT)/flow/common/gds_picture.py $(TOP_ROOT)/flow/common/shrink_png.py" "1350 3" \
+	  sh -c 'klayout -zz -rd gds=$(TOP_BUILD)/6_final.gds -rd png=$(TOP_BUILD)/logs/gds_picture_full.png -rd pixels=1350 \
+	      -r $(TOP_ROOT)/flow/common/gds_picture.py > $(TOP_BUILD)/logs/gds_picture.log 2>&1 && \
+	    $(TOP_PYTHON) $(TOP_ROOT)/flow/common/shrink_png.py $(TOP_BUILD)/logs/gds_picture_full.png $(TOP_BUILD)/dlu_top_gds.png 3'
+
 # SIGN-OFF
 # The full run goes to signoff's default folder, where the lead's checks and the top's levels check read it.
 TOP_SIGNOFF_INPUTS = $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/1_synth.v \

@@ -41,6 +41,9 @@ inputs were built in the scratch build folder and are not kept.
    * - ``scripts/rate_check.tcl``
      - WALKERS 2, outside the legal range
      - ``FAIL walkers 2: bounds_per_cycle 0.5040 below 1.0 (max latency 119 cycles)``
+   * - ``scripts/path_excerpts.py``
+     - a run folder whose ``timing/func/SS`` holds no report
+     - ``FAIL path excerpts: .../timing/func/SS/setup.rpt is missing``, exit 1
 
 Checks of the routed levels
 ---------------------------

@@ -5,8 +5,6 @@ read_liberty -corner SS $::env(TOP_WALK_LIB_SLOW)
 read_liberty -corner FF $::env(TOP_WALK_LIB_FAST)
 read_db $::env(TOP_BUILD)/5_3_shift.odb
 apply_dont_use
-set ::clock_tree_built 1
-read_constraints $::env(TOP_FUNC_SDC)
 set_wire_estimates
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $::env(TOP_SCRIPTS)/tracks_check.tcl
@@ -29,6 +27,14 @@ proc extract {} {
   read_spef -corner FF $spef
 }
 extract
+
+# CONSTRAINTS
+# The port budgets count from the register whose clock arrival is nearest the mean, which the SDC picks
+# as it is read. Read before extraction, it picked another register than signoff did on the same layout,
+# and the first routed top's port paths read up to 50 ps apart from signoff's; so the constraints are
+# read on the extracted layout, as in signoff.
+set ::clock_tree_built 1
+read_constraints $::env(TOP_FUNC_SDC)
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # The fanout count is left out: with no fanout limit set, OpenSTA's count crashes.

@@ -11,8 +11,6 @@ read_liberty -corner SS $::env(TOP_WALK_LIB_SLOW)
 read_liberty -corner FF $::env(TOP_WALK_LIB_FAST)
 read_db $::env(TOP_BUILD)/5_2_route.odb
 apply_dont_use
-set ::clock_tree_built 1
-read_constraints $::env(TOP_SHIFT_SDC)
 set_wire_estimates
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $::env(TOP_SCRIPTS)/tracks_check.tcl
@@ -25,6 +23,37 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef
 read_spef -corner SS $spef
 read_spef -corner FF $spef
+
+# CONSTRAINTS
+# The port budgets count from the register whose clock arrival is nearest the mean, which the SDC picks
+# as it is read. Read before extraction, it picked another register than signoff did, and scan_in[37]
+# read +41 ps of hold here against signoff's -11.7 ps on the same layout; so the constraints are read on
+# the extracted layout, as in signoff.
+set ::clock_tree_built 1
+read_constraints $::env(TOP_SHIFT_SDC)
+
+# GATED REGISTERS
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so with scan_en held high every
+# register behind a clock gate goes untimed here, while signoff times it: the first routed top missed
+# hold there by 11.7 ps (scan_in[37] into partition 0's command register) where this session found no
+# path at all. The case analysis therefore moves from the scan_en port to the scan flops' SE pins.
+set scan_enables {}
+foreach register [all_registers -edge_triggered] {
+  foreach pin [get_pins -of_objects $register] {
+    if {[get_property $pin lib_pin_name] eq "SE" && [get_property $register ref_name] ne "" &&
+        [string match SDF* [get_property $register ref_name]]} {
+      lappend scan_enables $pin
+    }
+  }
+}
+if {![llength $scan_enables]} {
+  error "no scan flop SE pin found"
+}
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 $scan_enables
+# The tester holds scan_en high through shift, so its own paths to the clock gates are no shift paths.
+set_false_path -from [get_ports scan_en]
+puts "case analysis on [llength $scan_enables] scan flop SE pins in place of scan_en"
 report_worst_slack -max
 report_worst_slack -min
 
