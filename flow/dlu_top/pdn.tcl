@@ -9,8 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # bumps are 71 um apart. A pad is 16 um square on M9 and is joined to the M9 strap of its own net that
 # runs beside its column: VSS straps stand west of each column and VDD straps east of it. M9 is at most
 # 2 um wide in the deck's rules (M9.W.5), so every M9 shape is slotted: straps are fingers of 1.6 um
-# with 0.8 um between them, and a pad is seven such fingers joined by a bar at each end, the bars running
-# on to the fingers of its strap.
+# with 0.8 um between them, and a pad is a mesh of seven such fingers crossed by seven bars of the same
+# width, which run on to the fingers of its strap. A pad of two bars only, one at each end, doubled the
+# drop at the worst macro (2.9% against 1.4% with solid pads), since the bump's current crossed into the
+# strap through 3.2 um of bar.
 set bump_pitch 50.0
 set pad_size 16.0
 set column_strap_gap 2.0
@@ -123,12 +125,12 @@ for {set column 0} {$column < $column_count} {incr column} {
     }
     set bottom [expr {$y - $pad_size / 2}]
     set top [expr {$y + $pad_size / 2}]
-    set boxes [list \
-      [list $left $bottom $right [expr {$bottom + $finger_width}]] \
-      [list $left [expr {$top - $finger_width}] $right $top]]
+    set boxes {}
     for {set finger 0} {$finger < $finger_count} {incr finger} {
       set finger_left [expr {$x - $fingers_span / 2 + $finger * $finger_pitch}]
       lappend boxes [list $finger_left $bottom [expr {$finger_left + $finger_width}] $top]
+      set bar_bottom [expr {$bottom + $finger * $finger_pitch}]
+      lappend boxes [list $left $bar_bottom $right [expr {$bar_bottom + $finger_width}]]
     }
     set swire [lindex [[$pdn_block findNet $net] getSWires] 0]
     set bpin [odb::dbBPin_create [$pdn_block findBTerm $net]]
