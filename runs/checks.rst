@@ -89,7 +89,9 @@ final database, not from signoff's SPEF, and the IR map could not run on the top
    * - ``scripts/ir_map.py``
      - could not run: the top's sign-off IR output does not exist. On the partition alone it
        reads 0.356% at peak and 0.446% at 1.25 times peak.
-     - a partition voltage file with one cell at 0.685 V: 2.679% at 1.25 times peak
+     - a partition voltage file with one cell at 0.685 V: 2.679% at 1.25 times peak; the top's
+       voltage files of top-diag1 beside the report of top-irtest: ``worst drop 9.79 mV against
+       the run's 13.31 mV``
    * - ``scripts/check_walk_floorplan.tcl``
      - FAIL, 1 of 10: utilisation 56.6% of the core after routing against 54 +- 2
      - bank 1 turned MY: negative channel and keep-out failures; a missing database

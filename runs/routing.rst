@@ -117,3 +117,53 @@ Weaknesses seen
 * With ``scan_en`` free, the flow's sessions read -34 ps on ``rst_n`` to clock-gate enable paths
   that exist in neither mode. Both sign-off modes pass, but repair upsizes them needlessly.
 * Detailed routing takes 36 to 40 minutes of a rebuild.
+
+Top
+---
+
+The top is built by the stages in ``flow/dlu_top.mk`` on six threads, on the partition's final
+views (LEF, and Liberty for SS, TT and FF each written in a session of its own without a driving
+cell on ``clk``).
+
+First sign-off run of the top (top-diag1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final database of 18:15, built by the flow at commit 74e3adf, was given every check of
+``signoff run signoff/dlu_top.toml`` but the function checks that CI runs (bench, coverage,
+mutants) and drc, in a folder of its own (``--only ... --out build/signoff/top-diag1``). 21
+checks passed, among them lvs, routing, grid, ir (1.40%, 9.79 mV), power (91.8 mW, 86.9 mW of it
+the macros' stated figures: an estimate), gatesim 24 of 24, equiv, rtl, structure, sdc,
+constrained and exceptions. Four failed:
+
+* crossings: the raw ``rst_n`` reaches 50 registers of the AXI4-Lite slave (``u_axi``) through
+  its acceptance logic, which the reset scheme does not allow. The gating is the reset rule of the
+  specification (no transfer accepted while the ``clk`` registers behind the slave are in reset);
+  it is a reset-domain crossing, which signoff does not judge, and is now listed as scheme
+  ``other`` with its reason and its residual hazard (top-cross1 on the same database: crossings
+  passes).
+* slack, setup: -19.6 ps at SS on ``res_ready`` to ``u_reorder.result_valid``, a port path that
+  hold repair had given two HB4 delay cells of 125 ps each.
+* slack, hold in shift: -10.2 ps (SS) to -10.9 ps (FF) on ``scan_in[37]`` to the chain's first
+  flop in partition 0's channel. The tree stage's 60 ps of port hold had been taken out again by
+  the electrical repair of the later stages, which sizes delay cells on long nets up to buffers.
+* clocks: clock-pin slew 62.6 ps at TT on ``u_reorder.result_valid``, a register 40 um from the
+  leaf buffer that the tree builder gave it.
+
+A DRC run on the same GDS (top-drc1, ``--only drc`` with two jobs) was stopped after 53 of its 189
+windows, once its markers showed M9.W.5 (maximum M9 width, 2 um) on every 16 um bump pad and on
+the 5 um M9 straps, a rule that stock blocks do not break; the other new classes (V6.M7.AUX.2 and
+V7.M8.AUX.2, under the grid's via arrays) are among those that signoff does not judge. One
+M2.W.1 marker (a 9 nm M2 sliver at 129.44, 153.50 um) was also seen.
+
+Changes for the second build (commits 9f1e95b, 0bee951):
+
+* A shift stage on the routed database (``eco_shift.tcl``): the shift constraints with an own
+  extraction, hold repair of the chains to 5 ps and of the scan port paths to 30 ps.
+* The ECO holds every delay cell while the electrical repair runs, keeps 20 ps of hold on paths
+  launched by a macro (flat timing had read a partition-output path about 10 ps worse than the
+  partition's view), leaves the hold cells in during setup repair, and hold repair leaves 20 ps
+  of setup.
+* The tree stage gives a register more than 15 um from its leaf driver a copy of that driver
+  beside it.
+* Every M9 shape is slotted: straps are fingers of 1.6 um with 0.8 um between them, and a pad is
+  seven fingers joined by a bar at each end.

@@ -120,3 +120,47 @@ a typical-only timing view, so every slack here is an estimate.
      - 0
      - 56.6%, 32,191 cells; SIGNOFF PASS
      - routing.rst
+   * - top-diag1
+     - 74e3adf
+     - dlu_top
+     - GDS; sign-off without the function checks and drc
+     - -19.6
+     - -19.6
+     - -10.9 (shift)
+     - 0
+     - 
+     - 20,579 cells; crossings, slack, clocks failed
+     - routing.rst
+   * - top-drc1
+     - 74e3adf
+     - dlu_top
+     - drc alone, stopped after 53 of 189 windows
+     - 
+     - 
+     - 
+     - 
+     - M9.W.5
+     - every M9 bump pad and 5 um strap over the 2 um width limit
+     - routing.rst
+   * - top-signoff-1
+     - 0bee951
+     - dlu_top
+     - GDS; full sign-off with --record
+     - -3.1
+     - -3.1
+     - -11.7 (shift)
+     - 0
+     - 0
+     - IR 2.90%; SIGNOFF FAIL (ir, slack)
+     - routing.rst
+   * - top-irtest
+     - 401d452 (pads only)
+     - dlu_top
+     - ir alone, on top-signoff-1's database with meshed pads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR 1.90% (13.3 mV), passes 2.0%
+     - routing.rst

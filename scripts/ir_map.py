@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import csv
 import gzip
+import json
 import os
 import re
 import struct
@@ -54,9 +55,22 @@ def read_drops(path, rail, supply):
             drops[row[0].replace("\\", "")] = (x, y, drop)
     if not drops:
         raise CannotRun(f"{path} holds no node")
-    if min(drop for _, _, drop in drops.values()) > 0.005 * supply:
-        raise CannotRun(f"{path}: no node lies within 0.5% of the {supply} V supply, so the file suits another corner")
     return drops
+
+
+def check_run(run, drops_by_rail):
+    """The voltage files must be those of the run's own IR check: their worst drop, with this script's
+    supply, equals the ir_drop_mv figure of the run's report.json. A file of another corner or run reads
+    another worst drop."""
+    report = run / "report.json"
+    try:
+        figure = float(json.loads(report.read_text())["figures"]["ir_drop_mv"])
+    except (KeyError, TypeError, ValueError, json.JSONDecodeError) as error:
+        raise CannotRun(f"{report} gives no ir_drop_mv figure ({error})")
+    worst = 1000 * max(drop for drops in drops_by_rail.values() for _, _, drop in drops.values())
+    if abs(worst - figure) > max(0.05, 0.01 * figure):
+        raise CannotRun(f"{run / 'ir'}: worst drop {worst:.2f} mV against the run's {figure:.2f} mV; "
+                        "the files suit another corner or run")
 
 
 def partition_size(lef):
@@ -131,9 +145,13 @@ def main():
         print(f"Limits at {SCALE} times peak: {CHIP_LIMIT_PCT}% of the supply from the bumps to any cell, "
               f"{PARTITION_LIMIT_PCT}% inside a partition from its own pins.")
         print(f"{'rail':4} {'figure':34} {'peak mV':>8} {'peak %':>7} {'x1.25 mV':>9} {'x1.25 %':>8} {'limit %':>8}  worst point")
+        drops = {run: {rail: read_drops(run / "ir" / f"{rail}.voltage.csv", rail, supply) for rail in RAILS}
+                 for run in (walk_run, top_run)}
+        for run in (walk_run, top_run):
+            check_run(run, drops[run])
         for rail in RAILS:
-            walk = read_drops(walk_run / "ir" / f"{rail}.voltage.csv", rail, supply)
-            top = read_drops(top_run / "ir" / f"{rail}.voltage.csv", rail, supply)
+            walk = drops[walk_run][rail]
+            top = drops[top_run][rail]
             missing = [name for name in PARTITIONS if name not in top]
             if missing:
                 raise CannotRun(f"{top_run / 'ir' / (rail + '.voltage.csv')} has no node for {', '.join(missing)}")
@@ -174,7 +192,7 @@ def main():
                         summed.append((*placed, factor * (at_pins + drop)))
                 write_map(output / f"dlu_top_{rail}_{tag}.png", top_points, die_width, die_height, limit_volts)
                 write_map(output / f"sum_{rail}_{tag}.png", summed, die_width, die_height, limit_volts)
-    except (OSError, CannotRun, StopIteration) as error:
+    except (OSError, CannotRun, StopIteration, ValueError) as error:
         failures.append(f"could not run: {error}")
     print(f"inputs: {walk_run}/ir, {top_run}/ir, {walk_lef}; maps in {output} (colour scale 0 to the level's limit,"
           " white above it, grey where there is no cell)")
