@@ -47,10 +47,10 @@ top-early: top-place
 
 # SIGN-OFF
 # Both levels to GDS and their full runs, the partition first, since the top's levels check reads its run.
+# The own checks run after a failing top run too, and make then fails.
 signoff:
 	$(MAKE) walk-signoff
-	$(MAKE) top-signoff
-	$(MAKE) own-checks
+	status=0; $(MAKE) top-signoff || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 # OWN CHECKS
 # Each reads the final databases, netlists and both levels' sign-off runs under build/ and prints one
