@@ -88,10 +88,13 @@ flat-timing:
 
 # WORST PATHS
 # The first path of each timing report of both levels' full sign-off runs, as committed excerpts.
+# The run names go into the excerpts' titles: give those of the runs in build/signoff.
+WALK_RUN_NAME ?= walk-signoff-2
+TOP_RUN_NAME ?= top-signoff-2
 .PHONY: path-excerpts
 path-excerpts:
-	$(PYTHON) scripts/path_excerpts.py build/signoff/dlu_walk walk-signoff runs/paths/dlu_walk.rst
-	$(PYTHON) scripts/path_excerpts.py build/signoff/dlu_top top-signoff runs/paths/dlu_top.rst
+	$(PYTHON) scripts/path_excerpts.py build/signoff/dlu_walk $(WALK_RUN_NAME) runs/paths/dlu_walk.rst
+	$(PYTHON) scripts/path_excerpts.py build/signoff/dlu_top $(TOP_RUN_NAME) runs/paths/dlu_top.rst
 
 # CONTINUOUS INTEGRATION
 # Mutant proofs have a time-out, so the function checks run alone; the flow and the rate check share no

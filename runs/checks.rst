@@ -49,10 +49,9 @@ Checks of the routed levels
 ---------------------------
 
 These scripts measure what signoff does not. Each prints one PASS or FAIL line and exits non-zero
-on a miss or on an input it cannot read. Inputs: the partition's final build (15:03,
-walk-signoff-2) and the top's final database of 16:53, built on the partition's final views. The
-top has no sign-off run yet, so the top's parasitics here come from an own extraction of its
-final database, not from signoff's SPEF, and the IR map could not run on the top.
+on a miss or on an input it cannot read. Inputs: the partition's final build and its run
+walk-signoff-2, and the top's final database of 22:52 (flow at commit 401d452) with its run
+top-signoff-2, whose SPEF, voltage files and report they read (``make own-checks``, two threads).
 
 .. list-table::
    :header-rows: 1
@@ -61,24 +60,28 @@ final database, not from signoff's SPEF, and the IR map could not run on the top
      - Result
      - Seen failing on
    * - ``scripts/flat_timing.tcl``
-     - FAIL. func SS setup +0.7 ps, hold +12.5 ps; func FF setup +182.5 ps, hold -0.4 ps on
-       ``u_walk3/u_retire.done_hi[11]`` to ``partition[3].u_channel.done_hi_in[11]``; shift setup
-       +1,749 ps (SS), hold on the port path ``scan_in[37]`` -6.6 ps (SS) and -4.9 ps (FF).
-       Port paths are reported, not failed, since their budgets count from the mean arrival over
-       all flat registers. No unannotated or unconstrained endpoint.
+     - PASS. func SS setup +4.5 ps (``req_key[105]`` to the request buffer), hold +3.9 ps; func FF
+       setup +187.9 ps, hold +0.4 ps on ``u_walk3/u_retire.done_lo[8]`` to
+       ``partition[3].u_channel.done_lo_in[8]``; shift SS setup +1,749.3 ps, hold +3.9 ps; shift FF
+       hold +0.4 ps on the same path. Sign-off alone read top hold +1.8 ps and partition hold
+       +6.0 ps. No unannotated driver, unconstrained endpoint or unclocked register pin.
      - a top SPEF with every 50th net removed: 353 drivers unannotated
    * - ``scripts/clock_latency.tcl``
      - PASS (measured, no bar). Mean late latency at SS / FF: partition alone 315.7 / 177.7 ps
-       (spread 95.2 / 65.7); top alone, clk flops 537.8 / 308.8, aclk flops 525.5 / 280.3,
-       partition clock pins 269.0 / 151.0; flat, partition flops 533 to 546 / 307 to 317
+       (spread 95.2 / 65.7); top alone, clk registers 539.4 / 310.2, aclk registers 488.4 / 257.4,
+       partition clock pins 269.8 / 152.0; flat, partition registers 534.0 to 543.6 / 308.2 to
+       315.8, partition macros 536.1 to 545.7 / 320.5 to 328.0
      - the partition's SDC with clk created on ``rst_n``: no sink reached
    * - ``scripts/clock_slew.tcl``
-     - FAIL on the top: ``u_reorder.result_valid`` clock pin at 86.3 ps (SS), 82.5 (TT), 81.1
-       (FF) against 60 ps. The partition passes at every corner (worst 58.1 ps).
+     - FAIL on the flat netlists at SS, func and shift: ``u_directory_stage.u_stage1_gate.u_cell``
+       clock pin at 64.9 ps against 60 (57.3 ps at TT, 54.2 at FF). The partition passes at every
+       corner (worst 58.1 ps). Worst pin of the whole top network: ``clock_delay_23967/A``, a
+       buffer input of the register tree's root, 285.5 ps at SS (no bar there; under Liberty's
+       320 ps).
      - the partition netlist with its BUFx12 clock buffers swapped for BUFx2: 22 pins over, worst
        147.6 ps
    * - ``scripts/slvt_share.py``
-     - PASS: 7.8% partition (32,191 cells), 6.1% top (20,121), 7.6% flat (148,885)
+     - PASS: 7.8% partition (32,191 cells), 6.0% top (20,651), 7.5% flat (149,415)
      - the partition netlist with every RVT cell renamed SLVT: 74.9%
    * - ``scripts/scan_shift.py``
      - PASS: the partition's 8 chains of 584 to 585 flops; at the top 40 chains, its own 8 of 574
@@ -87,8 +90,9 @@ final database, not from signoff's SPEF, and the IR map could not run on the top
      - the partition netlist with the SE pin of the 301st flop of chain 3 tied low: 128 of 128
        bits wrong
    * - ``scripts/ir_map.py``
-     - could not run: the top's sign-off IR output does not exist. On the partition alone it
-       reads 0.356% at peak and 0.446% at 1.25 times peak.
+     - PASS. At 1.25 times peak: the top from the bumps 2.38% (VSS, 16.6 mV at the reorder buffer
+       macro; 1.90% at peak), the partition from its own pins 0.44%, the top's drop at each
+       partition's pins plus the partition's worst 2.35% at most (``u_walk1``, VSS); limit 3%
      - a partition voltage file with one cell at 0.685 V: 2.679% at 1.25 times peak; the top's
        voltage files of top-diag1 beside the report of top-irtest: ``worst drop 9.79 mV against
        the run's 13.31 mV``

@@ -4,6 +4,10 @@ Clock trees, routing and sign-off
 Partition
 ---------
 
+.. image:: ../doc/images/dlu_walk_routed.png
+   :alt: routed partition dlu_walk
+
+
 The partition was taken from placement to GDS by the stages in ``flow/dlu_walk.mk`` on eight
 threads. Timing in the table is from the flow's own reports, in ps, with both corners loaded and
 extracted parasitics at the final stage, where the figures equal those of the sign-off run. The
@@ -167,3 +171,63 @@ Changes for the second build (commits 9f1e95b, 0bee951):
   beside it.
 * Every M9 shape is slotted: straps are fingers of 1.6 um with 0.8 um between them, and a pad is
   seven fingers joined by a bar at each end.
+
+The clean-checkout run of ``make signoff`` (make-signoff-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran once in a fresh clone of commit 5434ab6 with an empty build folder, from
+19:44 to 22:45, alongside the other runs. It rebuilt the partition from synthesis to GDS and
+its timing views; the final netlist and the placed netlist are byte for byte those of
+walk-signoff-2, and its sign-off run ends in SIGNOFF PASS (lock is N/A there, since the clone
+has no locked copy beside it). The top, rebuilt on those views, gave exactly the figures of
+top-signoff-1 (setup -3.07 ps, hold -11.68 ps, 215,780 um of wire, 91.854 mW) and SIGNOFF FAIL on
+ir, slack and record (the clone's ``runs/signoff.csv`` had no top row yet). The recipe then
+stopped, so the own checks did not run in it; they were run afterwards in the same clone by
+``make own-checks``, and the recipe now runs them after a failing top run too (commit f1b2cee).
+
+The signed-off top (top-signoff-2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third build of the top (flow at commit 401d452: meshed M9 pads, the shift stage and ECO
+reading their constraints on the extracted layout, gated registers timed in shift) was routed
+from the floorplan on six threads in about 70 minutes, 33 of them in detailed routing and 33 in
+the ECO's second routing. The flow's shift stage found 38 chain endpoints and 3 scan port paths
+short of their margins (worst -12.8 ps) and mended them; the ECO added 11 buffers on long nets,
+158 hold cells and 6 boundary hold cells, and ended at +5.0 ps setup and +1.8 ps hold with its own
+extraction.
+
+``signoff run signoff/dlu_top.toml -j 6 --record`` on that database (top-signoff-2) ends in
+SIGNOFF PASS: 29 checks pass (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions, levels, goals), and frozen,
+antenna, rebuilt, faults and record have nothing to judge; it wrote the top's rows of
+``runs/signoff.csv``. Its figures:
+
+* setup +3.4 ps at SS in func (``req_key[105]`` to the request buffer, a port path), +1.749 ns in
+  shift; hold +1.8 ps at FF in both modes; 20,390 timed endpoints. The worst path of each mode,
+  corner and check is in runs/paths/dlu_top.rst.
+* clock-pin slew 40.2 ps at TT, skew 0.214 ns, latency 0.728 ns (shift, SS), port skew 0.181 ns.
+* IR drop 1.90% (13.3 mV, VSS, at the reorder buffer macro) against 2.0%; 91.9 mW in the
+  workload, 86.9 mW of it the macros' stated figures, so both are estimates.
+* 215,732 um of wire on M2 to M7, no router marker; drc on 189 of the die's 945 windows finds
+  nothing beyond the 18 rules that stock blocks break (166,051 markers there); lvs traces every
+  pin.
+* 13,388 logic cells, 14,207 after synthesis, 20,651 placed cells; 85.6% of the core with the
+  partitions and macros counted.
+
+Weaknesses seen
+~~~~~~~~~~~~~~~
+
+* Setup (+3.4 ps) and hold (+1.8 ps) at the top are thin, and flat timing reads hold on a
+  partition-output path at +0.4 ps: the partition's fast view gives those outputs about 20 ps
+  more hold than the flat netlist does, and the ECO's 20 ps of boundary margin is what is left.
+* The IR drop (1.90%) is close to its limit. The meshed pads join their straps through seven
+  bars; V8 cuts from the pad's mesh down to the M8 straps under it were not tried.
+* The tree stage's shift hold pass cannot see registers behind clock gates (OpenSTA passes no
+  edge through an ICG with SE held at 1); only the routed shift stage repairs them.
+* One clock gate's clock pin reaches 64.9 ps at SS in the flat netlist (own bar 60 ps at every
+  corner): the tree stage mends only the drivers of register clock pins.
+* The raw ``rst_n`` closes the AXI4-Lite slave's acceptance asynchronously to ``aclk``; a fall
+  of ``rst_n`` inside an ``aclk`` edge's window can leave master and slave disagreeing about that
+  one transfer. It is listed as a reset-domain crossing (scheme other), which signoff does not
+  judge.

@@ -164,3 +164,25 @@ a typical-only timing view, so every slack here is an estimate.
      - 
      - IR 1.90% (13.3 mV), passes 2.0%
      - routing.rst
+   * - make-signoff-1
+     - 5434ab6
+     - both
+     - ``make signoff`` in a fresh clone: both levels from synthesis to GDS and sign-off
+     - -3.1
+     - -3.1
+     - -11.7 (shift)
+     - 0
+     - 0
+     - partition identical to walk-signoff-2, PASS; top as top-signoff-1, FAIL (ir, slack, record)
+     - routing.rst
+   * - top-signoff-2
+     - 401d452 (flow), run at 934d8cb
+     - dlu_top
+     - GDS; full sign-off with --record
+     - +3.4
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 20,651 cells, IR 1.90%; SIGNOFF PASS
+     - routing.rst

@@ -4,9 +4,9 @@
 Usage: path_excerpts.py RUN_FOLDER RUN_NAME OUTPUT.rst
 
 RUN_FOLDER is a sign-off run's out folder (build/signoff/NAME). Each timing/MODE/CORNER folder must
-hold setup.rpt and hold.rpt; the first path of each is copied, from its Startpoint line to its slack
-line. A missing folder or report, or a report whose first path has no slack line, stops the script
-with an error, so that an excerpt never stands for a report that was not read.
+hold setup.rpt and hold.rpt; the path with the least slack in each is copied, from its Startpoint line
+to its slack line. A missing folder or report, or a path without a readable slack line, stops the
+script with an error, so that an excerpt never stands for a report that was not read.
 """
 import sys
 from pathlib import Path
@@ -19,20 +19,33 @@ class Unread(Exception):
     pass
 
 
-def first_path(report):
-    """Lines of the first path in an OpenSTA report, from Startpoint to the slack line."""
+def worst_path(report):
+    """Lines of the path with the least slack in an OpenSTA report, from Startpoint to its slack line.
+    The report lists its paths by path group, so the first path is not always the worst."""
     if not report.is_file():
         raise Unread(f"{report} is missing")
     lines = report.read_text().splitlines()
-    start = next((i for i, line in enumerate(lines) if line.startswith("Startpoint:")), None)
-    if start is None:
+    paths = []
+    start = None
+    for number, line in enumerate(lines):
+        if line.startswith("Startpoint:"):
+            if start is not None:
+                raise Unread(f"{report} line {number + 1}: a path without a slack line")
+            start = number
+        elif line.rstrip().endswith(("slack (MET)", "slack (VIOLATED)")):
+            if start is None:
+                raise Unread(f"{report} line {number + 1}: a slack line without a path")
+            try:
+                slack = float(line.split()[0])
+            except (IndexError, ValueError):
+                raise Unread(f"{report} line {number + 1}: slack not understood")
+            paths.append((slack, lines[start:number + 1]))
+            start = None
+    if start is not None:
+        raise Unread(f"{report}: the last path has no slack line")
+    if not paths:
         raise Unread(f"{report} has no path")
-    for end in range(start, len(lines)):
-        if lines[end].rstrip().endswith(("slack (MET)", "slack (VIOLATED)")):
-            return lines[start:end + 1]
-        if end > start and lines[end].startswith("Startpoint:"):
-            break
-    raise Unread(f"{report}: the first path has no slack line")
+    return min(paths, key=lambda path: path[0])[1]
 
 
 def main():
@@ -48,7 +61,7 @@ def main():
         title,
         "=" * len(title),
         "",
-        f"The first path of each setup and hold report of the sign-off run {run} ({design}), as",
+        f"The path with the least slack in each setup and hold report of the sign-off run {run} ({design}), as",
         "signoff's OpenSTA wrote it: extracted parasitics, propagated clocks, 5% derates. Times in ns.",
         "Paths through the memory macros rest on their typical-only views and are estimates.",
         "",
@@ -62,7 +75,7 @@ def main():
                 for check in ("setup", "hold"):
                     heading = f"{mode}, {corner}, {check}"
                     text += [heading, "-" * len(heading), "", "::", ""]
-                    text += ["   " + line.rstrip() for line in first_path(timing / f"{check}.rpt")]
+                    text += ["   " + line.rstrip() for line in worst_path(timing / f"{check}.rpt")]
                     text.append("")
     except Unread as error:
         print(f"FAIL path excerpts: {error}", file=sys.stderr)
