@@ -184,6 +184,11 @@ top-signoff-1 (setup -3.07 ps, hold -11.68 ps, 215,780 um of wire, 91.854 mW) an
 ir, slack and record (the clone's ``runs/signoff.csv`` had no top row yet). The recipe then
 stopped, so the own checks did not run in it; they were run afterwards in the same clone by
 ``make own-checks``, and the recipe now runs them after a failing top run too (commit f1b2cee).
+With the scripts of that commit they gave: flat timing, clock latency, SLVT share, scan shift
+(48 chains) and the top floorplan PASS; the partition floorplan FAIL on utilisation (56.6%);
+clock slew FAIL on one clock gate at SS in the flat netlists (65.4 ps); and the IR map could not
+run, since its test for a file of another corner wanted a cell within 0.5% of the supply and
+every cell of that top dropped more (the test now compares the files with the run's own figure).
 
 The signed-off top (top-signoff-2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
