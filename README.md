@@ -58,7 +58,7 @@ power and IR figure that touches them is an **estimate**.
 The RTL is frozen as it stands at commit 3c1949a, the last change to `rtl/` (the top's own eight
 scan chains); the freeze is declared with this section, after the full sign-off runs of both levels.
 From here on an RTL change needs a reason from a report, a review or a failing test, recorded in
-`runs/` or in the review table (doc/design_review.rst). At freeze:
+`runs/` or in the table of the Design review document. At freeze:
 
 | Level | Outline | Logic cells | Cells after synthesis | Placed cells (final) | Run |
 |---|---|---|---|---|---|
