@@ -47,17 +47,25 @@ top-early: top-place
 	$(SIGNOFF) run signoff/dlu_top.toml --early build/dlu_top/3_place.odb --out build/signoff/early-top
 
 # SIGN-OFF
-# Both levels to GDS and their full runs, the partition first, since the top's levels check reads its run.
-# The own checks run after a failing top run too, and make then fails.
+# Both levels to GDS and their full runs. The top is built on the partition's views while the partition's
+# run goes on, and its run starts after that one ends, since the top's levels and ir checks read it. The
+# views and the checks that read only the final databases and netlists run beside the top's run; the
+# checks that read the sign-off runs or the views run last. Each level's flow keeps its own thread count,
+# so running side by side changes no result. The own checks run after a failing run too, and make then
+# fails.
 signoff:
-	$(MAKE) walk-signoff
-	status=0; $(MAKE) top-signoff || status=1; $(MAKE) views || status=1; $(MAKE) own-checks || status=1; exit $$status
+	$(MAKE) walk-abstract walk-picture
+	status=0; $(MAKE) -k -j 2 walk-signoff top-final || status=1; \
+	  $(MAKE) -k -j 4 top-signoff views $(LAYOUT_CHECKS) || status=1; \
+	  $(MAKE) -k -j 5 $(RUN_CHECKS) || status=1; exit $$status
 
 # OWN CHECKS
-# Each reads the final databases, netlists and both levels' sign-off runs under build/ and prints one
-# PASS or FAIL line.
+# Each reads the final databases and netlists (LAYOUT_CHECKS), or also both levels' sign-off runs under
+# build/signoff and the views (RUN_CHECKS), and prints one PASS or FAIL line.
 CHECK_THREADS ?= 2
-OWN_CHECKS := walk-final-floorplan top-final-floorplan slvt-share scan-shift flat-bist ir-map clock-slew clock-latency flat-timing view-check
+LAYOUT_CHECKS := walk-final-floorplan top-final-floorplan slvt-share scan-shift flat-bist
+RUN_CHECKS := ir-map clock-slew clock-latency flat-timing view-check
+OWN_CHECKS := $(LAYOUT_CHECKS) $(RUN_CHECKS)
 .PHONY: own-checks $(OWN_CHECKS)
 
 own-checks:

@@ -116,6 +116,8 @@ top-route: top-grt
 	  $(addprefix $(TOP_ROOT)/flow/dlu_top/,supplies.tcl tracks_check.tcl))
 	$(call top_stage,5_3_eco,eco,5_3_eco.odb,$(TOP_BUILD)/5_3_shift.odb $(TOP_TIMING_INPUTS) \
 	  $(addprefix $(TOP_ROOT)/flow/dlu_top/,supplies.tcl tracks_check.tcl))
+	$(call top_stage,5_4_vt,eco_vt,5_4_vt.odb,$(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/5_3_eco.spef $(TOP_TIMING_INPUTS) \
+	  $(addprefix $(TOP_ROOT)/flow/dlu_top/,supplies.tcl tracks_check.tcl))
 
 # FINAL DATABASE AND GDS
 # The stream takes the kit's cells and the partition's own GDS. The memories have no layout, so their
@@ -130,7 +132,7 @@ TOP_LEFS = $(TOP_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: top-final
 top-final: top-route
-	$(call top_stage,6_final,final,6_final.odb 6_final.def 6_final.v,$(TOP_BUILD)/5_3_eco.odb \
+	$(call top_stage,6_final,final,6_final.odb 6_final.def 6_final.v,$(TOP_BUILD)/5_4_vt.odb \
 	  $(addprefix $(TOP_ROOT)/flow/dlu_top/,supplies.tcl tracks_check.tcl))
 	@$(TOP_STAGE) 6_gds $(TOP_STAMPS) "$(TOP_BUILD)/6_final.gds" \
 	  "$(TOP_BUILD)/6_final.def $(TOP_GDS_FILES) $(TOP_LEFS)" "$(TOP_SETTINGS)" \

@@ -8,6 +8,7 @@ import shlex
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from flat_netlist import ROOT, Broken, cell_models, macro_instances, macro_models, netlist_paths, read_flat
@@ -19,6 +20,8 @@ BUILD_LIMIT_S = 3600
 RUN_LIMIT_S = 3600
 THREADS = 1
 BUILD_JOBS = 2
+# Runs are separate processes with logs of their own, so several go side by side.
+RUN_JOBS = int(os.environ.get("FLAT_SIM_JOBS", "4"))
 VERILATOR_FLAGS = ["--cc", "--main", "--exe", "--timing", "--timescale", "1ns/1ps", "--top-module", "dlu_tb",
                    "--prefix", "Vbench", "-o", "bench", "--threads", str(THREADS), "--verilate-jobs", str(BUILD_JOBS),
                    "--x-initial", "unique", "--x-assign", "unique", "--output-split-cfuncs", "1000",
@@ -191,8 +194,10 @@ def main():
             print(f"build {binary} reused: same files and flags (Verilator, {THREADS} simulation thread)")
         else:
             print(f"built in {seconds:.0f} s (Verilator, {BUILD_JOBS} build jobs, {THREADS} simulation thread)")
-        for entry in runs:
-            returncode, log_text, seconds = simulate(binary, folder, entry, period)
+        with ThreadPoolExecutor(max_workers=RUN_JOBS) as pool:
+            results = list(pool.map(lambda entry: simulate(binary, folder, entry, period), runs))
+        print(f"{len(runs)} runs, {RUN_JOBS} side by side")
+        for entry, (returncode, log_text, seconds) in zip(runs, results):
             problems = judge(log_text, entry, bits)
             if returncode:
                 problems.insert(0, f"exit status {returncode}")

@@ -89,7 +89,205 @@ puts "$unrouted nets unrouted"
 # the hold cells in, and hold keeps 10 ps, because routing the design again moves some hold slacks by a
 # few ps; hold repair leaves 25 ps of setup, since delay cells of 125 ps at the slow corner once took a
 # port path into a setup miss.
+# PATH STRAIGHTENING
+# Sizing does not move a cell, and a setup path whose gates the placer took away from their neighbours
+# on the path keeps its detour: the first routed tops' worst path, req_valid to u_request.ready, ran
+# from a gate beside the register 47 um up to two gates placed with their other inputs and 47 um back.
+# Before repair, on the extracted timing, each endpoint that misses the setup aim on a path without
+# delay cells (those paths are hold-bound, and the threshold-voltage ECO after routing serves them) is
+# looked at: where one to three consecutive cells of its path, each driving only the next cell,
+# lengthen the path by more than 20 um against the straight line between their neighbours on it, they
+# move onto that line. Every other input of a moving cell whose path gains more than 2 um of wire must
+# keep 10 ps of setup slack, counting 1 ps per um gained, with what the rest of the run of cells gains
+# or loses after it.
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc pin_xy {pin} {
+  if {[get_property $pin is_port]} {
+    set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [inst_xy [[sta::sta_to_db_pin $pin] getInst]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+# The point of segment a-b at fraction f.
+proc along {a b f} {
+  return [list [expr {round([lindex $a 0] + $f * ([lindex $b 0] - [lindex $a 0]))}] \
+    [expr {round([lindex $a 1] + $f * ([lindex $b 1] - [lindex $a 1]))}]]
+}
+proc single_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      return [expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2}]
+    }
+  }
+  return 0
+}
+# The late paths into an endpoint, each once, as a list of {instance position input-pin} from the
+# startpoint ({"" position ""}) to the endpoint's register; a path with a delay cell is left out. They
+# are all read before any cell moves, since a move invalidates the paths found before it. Up to 50
+# paths are read, since a path through other gates can lie 20 ps behind the worst.
+proc late_chains {end aim} {
+  set chains {}
+  set seen {}
+  foreach path_end [find_timing_paths -path_delay max -to [get_pins $end] -group_path_count 50 \
+    -endpoint_path_count 50 -unique_paths_to_endpoint -slack_max $aim] {
+    set start [get_property $path_end startpoint]
+    set start_name [get_full_name $start]
+    set chain [list [list "" [pin_xy $start] ""]]
+    set started 0
+    set delay_cell 0
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {!$started} {
+        set started [expr {[get_full_name $pin] eq $start_name}]
+        continue
+      }
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {[string match HB* [[$inst getMaster] getName]]} {
+        set delay_cell 1
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend chain [list $inst {} [get_full_name $pin]]
+      }
+    }
+    set names [lmap link $chain {lindex $link 2}]
+    if {!$delay_cell && $names ni $seen} {
+      lappend seen $names
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
+proc straighten {end aim} {
+  set moved 0
+  foreach chain [late_chains $end $aim] {
+    incr moved [straighten_chain $chain $end]
+  }
+  return $moved
+}
+
+proc straighten_chain {chain end} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # Positions as they stand now, after the moves for earlier paths.
+  for {set k 1} {$k < [llength $chain]} {incr k} {
+    lset chain $k 1 [inst_xy [lindex [lindex $chain $k] 0]]
+  }
+  set moved 0
+  set last [expr {[llength $chain] - 1}]
+  for {set first 1} {$first < $last} {incr first} {
+    foreach width {3 2 1} {
+      set stop [expr {$first + $width - 1}]
+      if {$stop >= $last} {
+        continue
+      }
+      set run [lrange $chain $first $stop]
+      set ok 1
+      foreach link $run {
+        set inst [lindex $link 0]
+        if {![single_load $inst] || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+          set ok 0
+        }
+      }
+      if {!$ok} {
+        continue
+      }
+      set before [lindex [lindex $chain [expr {$first - 1}]] 1]
+      set after [lindex [lindex $chain [expr {$stop + 1}]] 1]
+      set length [distance $before [lindex [lindex $run 0] 1]]
+      for {set k 0} {$k < $width - 1} {incr k} {
+        set length [expr {$length + [distance [lindex [lindex $run $k] 1] [lindex [lindex $run $k+1] 1]]}]
+      }
+      set length [expr {$length + [distance [lindex [lindex $run end] 1] $after]}]
+      set direct [distance $before $after]
+      if {$length - $direct <= 20 * $dbu} {
+        continue
+      }
+      # New places, spread along the line.
+      set places {}
+      for {set k 0} {$k < $width} {incr k} {
+        lappend places [along $before $after [expr {($k + 1.0) / ($width + 1)}]]
+      }
+      # Wire change on each link of the run from cell k on: into k+1 ... and out of the run.
+      set old_xy [lmap link $run {lindex $link 1}]
+      for {set k 0} {$k < $width} {incr k} {
+        set gain 0
+        for {set j $k} {$j < $width} {incr j} {
+          set next_old [expr {$j + 1 < $width ? [lindex $old_xy $j+1] : $after}]
+          set next_new [expr {$j + 1 < $width ? [lindex $places $j+1] : $after}]
+          set gain [expr {$gain + [distance [lindex $places $j] $next_new] - [distance [lindex $old_xy $j] $next_old]}]
+        }
+        set inst [lindex [lindex $run $k] 0]
+        set on_path [lindex [lindex $run $k] 2]
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+          if {$pin eq "" || [get_full_name $pin] eq $on_path} {
+            continue
+          }
+          set driver ""
+          foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set driver [pin_xy $other]
+          }
+          foreach other [get_ports -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+            set driver [pin_xy $other]
+          }
+          if {$driver eq ""} {
+            continue
+          }
+          set added [expr {([distance $driver [lindex $places $k]] - [distance $driver [lindex $old_xy $k]] + $gain) / double($dbu)}]
+          set slack [get_property $pin slack_max]
+          if {$slack ne "INF" && $added > 2 && $slack - $added < 10} {
+            set ok 0
+          }
+        }
+      }
+      if {!$ok} {
+        continue
+      }
+      for {set k 0} {$k < $width} {incr k} {
+        set inst [lindex [lindex $run $k] 0]
+        set place [lindex $places $k]
+        set box [$inst getBBox]
+        $inst setLocation [expr {[lindex $place 0] - ([$box xMax] - [$box xMin]) / 2}] \
+          [expr {[lindex $place 1] - ([$box yMax] - [$box yMin]) / 2}]
+        puts [format "  %s moved %.1f um onto the line of %s's path" [$inst getName] \
+          [expr {[distance $place [lindex $old_xy $k]] / double($dbu)}] $end]
+        lset chain [expr {$first + $k}] 1 $place
+        incr moved
+      }
+      break
+    }
+  }
+  return $moved
+}
+
 if {$setup_slack < 25 || $hold_slack < 5 || $electrical > 0 || $boundary_slack < 20 || $unrouted > 0} {
+  # A move invalidates the paths found before it, so only the endpoints' names are kept. Each
+  # endpoint's late paths are all read before its first move: a moved cell's nets have no parasitics
+  # until routing, so a path through them reads fast afterwards. With the worst path alone, the first
+  # top so rebuilt kept req_valid's path into u_request.ready through another input of the same last
+  # gate, 60 um up, at -4.3 ps after routing.
+  set straightened 0
+  set late_ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 25] {
+    lappend late_ends [get_full_name [get_property $path_end endpoint]]
+  }
+  foreach end $late_ends {
+    incr straightened [straighten $end 25]
+  }
+  puts "$straightened cells moved onto their paths' lines"
   # The delay cells are held while the electrical repair runs, which would otherwise size the ones that
   # drive long nets up to buffers and take the shift stage's hold out of the scan_in paths again.
   set delay_cells {}

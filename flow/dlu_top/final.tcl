@@ -1,6 +1,6 @@
 source $::env(FLOW_SCRIPTS)/session.tcl
 
-read_db $::env(TOP_BUILD)/5_3_eco.odb
+read_db $::env(TOP_BUILD)/5_4_vt.odb
 source $::env(TOP_SCRIPTS)/tracks_check.tcl
 
 # FILLER
