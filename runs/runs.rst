@@ -230,3 +230,25 @@ a typical-only timing view, so every slack here is an estimate.
      - 0
      - 21,206 cells, IR 1.26%, port skew 29 ps; SIGNOFF FAIL (slack)
      - closure.rst
+   * - top-C
+     - 670dbfa
+     - dlu_top
+     - GDS (build C): routing ECO with path straightening, threshold-voltage ECO
+     - +30.2
+     - 0
+     - +1.8
+     - 0
+     - 
+     - 6 cells moved, 264 cell flavours swapped (flow sessions' figures)
+     - closure.rst
+   * - top-signoff-4
+     - 670dbfa
+     - dlu_top
+     - full sign-off of top-C with --record
+     - +30.9
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 21,186 cells, IR 1.26%, port skew 29 ps; SIGNOFF PASS
+     - closure.rst
