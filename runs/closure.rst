@@ -279,3 +279,78 @@ partition's SS insertion delay, which the FF balance of the partition raised; th
 still cross clock branches (the partition's tree-order stitching is not used at the top, whose
 chains run through the partitions and a lockup latch); the ECO's setup repair left the misses
 (``RSZ-0062``).
+
+Top port paths: threshold-voltage ECO and path straightening
+------------------------------------------------------------
+
+top-signoff-3 missed on the request port's inputs both ways. The paths there are hold-bound: each
+``req_key`` bit runs from the pad through an input buffer and one or two HB4xp67 delay cells
+(about 120 ps each at SS) to the two request buffer slots, because the capture registers are
+clocked about 58 ps after the port budgets' reference register at FF. At SS the same paths then
+had 291 ps of window for 301 ps of delay. The window itself is wide enough: 71 ps at FF against
+about 290 ps at SS, for paths that scale by a factor of two to two and a half between the corners.
+
+Two stages were added to the top's flow (commit 670dbfa):
+
+* ``flow/dlu_top/eco_vt.tcl`` (stage 5_4_vt) runs on the routed, extracted database after the
+  routing ECO. For each endpoint below +30 ps of setup at SS it tries the cells of its worst path
+  from the endpoint back, one flavour faster at a time (RVT to LVT to SLVT); for each endpoint
+  below +8 ps of hold at FF, one flavour slower. A swap stays only if the endpoint gains and every
+  pin of the cell keeps 10 ps of hold (or 30 ps of setup), or what it had if that was less. The
+  three flavours of a cell share one layout, so the routing and the extraction stay valid and the
+  stage writes no new wires. The aims are 5 ps above the issue's +25/+5 because the session, with
+  both corners loaded, takes one reference register for both; on top-signoff-3's database it read
+  -10.0 / -1.1 ps where signoff read -10.1 / -0.9 ps.
+* ``flow/dlu_top/eco.tcl`` moves cells before its repair and full reroute (path straightening).
+  The worst setup path that no swap could fix, ``req_valid`` to ``u_request.ready`` (-9.3 ps after
+  the swaps on top-signoff-3's database), ran from a gate beside the register 47 um up to two gates
+  placed with their other inputs and 47 um back. Runs of one to three cells of a late path that each
+  drive only the next cell and lengthen the path by more than 20 um against the line between their
+  neighbours now move onto that line, where every other input of a moved cell keeps 10 ps of setup
+  at 1 ps per um gained. The first rebuild moved only the worst path's cells and left the next
+  path through the same last gate 60 um away (-4.3 ps before the swaps, -0.9 ps after); each
+  endpoint's late paths (up to 50) are now read before any of its cells moves.
+
+Build C (``make top-final`` at 670dbfa on build B's stages up to 5_3_shift): the routing ECO moved
+six cells (``_20607_`` 1.3 um, ``_20610_`` 47.2 um, ``_20614_`` 48.4 um, ``_20612_`` 1.4 um,
+``place2536`` 2.3 um, ``_20613_`` 60.4 um), and after its reroute read -8.3 / -4.3 ps. The
+threshold-voltage stage:
+
+* ``before: setup -8.2 ps, hold -3.9 ps``; 113 endpoints below 30 ps of setup, 56 below 8 ps of
+  hold;
+* ``pass 1: 264 swaps``, then ``pass 2: 0 swaps``; ``after: setup 30.2 ps, hold 1.8 ps``;
+* swaps: SDFHx1 LVT to SLVT 77 (capture registers of setup paths, whose setup time is shorter)
+  and LVT to RVT 56, HB4xp67 RVT to LVT 72, BUFx2 and BUFx4 to RVT 31 and to SLVT 6, four others;
+* hold left below the aim: ``u_request.u_buffer.slot[0].stored[33]`` at 1.8 ps and
+  ``slot[0].stored[9]`` at 5.1 ps, whose paths are already of the slowest flavour.
+
+``signoff run signoff/dlu_top.toml -j 7 --record`` on build C (top-signoff-4) ends in SIGNOFF PASS,
+29 checks, and wrote its figures to ``runs/signoff.csv``:
+
+* ``pass setup/func/SS: 0.03089 ns (at least 0), req_key[121] to
+  u_request.u_buffer.slot[0].stored[8]$_DFF_P_/D``
+* ``pass hold/func/FF: 0.001786 ns (at least 0), req_key[10] to
+  u_request.u_buffer.slot[0].stored[33]$_DFF_P_/D``
+* ``pass hold/shift/FF: 0.008113 ns (at least 0), partition[0].u_channel.cmd_op[0]$_DFF_P_/QN to
+  u_bist.u_directory_march.element[2]$_SDFFE_PP0P_/SI``
+* ``pass output_setup/func/SS: 0.039308 ns``, ``u_request.ready`` to ``req_ready``; setup at FF
+  +201.3 ps on ``req_valid`` to ``u_request.ready``;
+* clock-pin slew 35.1 ps at TT, skew 154 ps, port skew 29 ps (0.0625 allowed), latency 682 ps;
+  IR 1.26% (8.85 mV, VDD at the reorder buffer macro); 92.6 mW; 218,774 um of wire; 21,186 placed
+  cells; no router or DRC marker beyond the stock classes; lvs passes.
+
+Against top-signoff-3: setup -10.1 to +30.9 ps, hold -0.9 to +1.8 ps, shift hold +2.1 to +8.1 ps;
+20 fewer placed cells; the other figures within 1%.
+
+Flat timing (``scripts/flat_timing.tcl`` on top-signoff-4 with walk-signoff-4) passes: hold +8.1 ps
+at FF in func and shift (``partition[0].u_channel.cmd_op[0]`` to the directory's BIST), +13.2 ps at
+SS. The aclk-to-core crossing that read -0.1 ps reads +8.5 ps in the top's sign-off: the swaps
+took ``u_registers.dict_size[14]`` and its neighbours to RVT. It reads setup -6.2 ps at SS on 9 port
+paths, whose budgets it counts from the mean over both levels' registers; the top's sign-off judges
+those paths (+30.9 ps).
+
+What stays short of the aim: hold +1.8 ps at FF on ``req_key[10]`` to
+``u_request.u_buffer.slot[0].stored[33]``, a pad, one HB4xp67 and the input buffer, all already of
+the slowest flavour; one more delay cell there needs another routing round. The request port's
+input paths remain the top's narrowest, since their window is set by the 5% derates on about
+660 ps of clock path that the port budgets' reference and the capture registers do not share.
