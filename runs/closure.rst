@@ -319,8 +319,9 @@ threshold-voltage stage:
 * ``before: setup -8.2 ps, hold -3.9 ps``; 113 endpoints below 30 ps of setup, 56 below 8 ps of
   hold;
 * ``pass 1: 264 swaps``, then ``pass 2: 0 swaps``; ``after: setup 30.2 ps, hold 1.8 ps``;
-* swaps: SDFHx1 LVT to SLVT 77 (capture registers of setup paths, whose setup time is shorter)
-  and LVT to RVT 56, HB4xp67 RVT to LVT 72, BUFx2 and BUFx4 to RVT 31 and to SLVT 6, four others;
+* swaps by kind, from the stage's log: SDFHx1 LVT to SLVT 77 (capture registers of setup paths,
+  whose setup time is shorter) and LVT to RVT 56, HB4xp67 RVT to LVT 72, BUFx2 and BUFx4 LVT to
+  RVT 31, BUFx4 SLVT to LVT 14, BUFx2 LVT to SLVT 6, four others;
 * hold left below the aim: ``u_request.u_buffer.slot[0].stored[33]`` at 1.8 ps and
   ``slot[0].stored[9]`` at 5.1 ps, whose paths are already of the slowest flavour.
 
