@@ -7,6 +7,52 @@ slew, the partition's timing views, the top's IR drop, the raw ``rst_n`` on the 
 and repair by mode. Timing is in ps, SS for setup and FF for hold, and every figure that touches a
 macro is an estimate, since the macros have typical-only views.
 
+The closure review's nine findings, each with what was done and the run that shows it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Done
+     - Run
+   * - 1. Partition buffers and outline
+     - Fixed: gates on a trunk, groups balanced at FF, macros 40 ps early, chains by clock leaf;
+       hold buffers at the tree stage 3,293 to 743, core 56.6% to 55.6% (section Partition clock
+       tree and hold buffers)
+     - walk-signoff-4, release-1.0
+   * - 2. Top clock tree
+     - Fixed: sized AO21x2 muxes, trunks, partition branches, group balance, every clock-network
+       input repaired for slew; skew 214 to 154 ps, port skew 181 to 29 ps, slew 40.2 to 35.1 ps.
+       Not done: a branch of their own for the port registers, since the port skew limit bounds
+       their offset and run11's 4% offset missed it; the port paths' hold cells come from the
+       derates on the unshared clock path (section Top clock tree)
+     - top-signoff-4, release-1.0
+   * - 3. Clock-gate CLK slew at SS
+     - Fixed: every clock pin of both levels within 60 ps at SS, TT and FF in the flat netlists
+     - own clock slew check on top-signoff-3 and release-1.0
+   * - 4. Margins
+     - Partition +85.3 / +11.9 ps; top +30.9 / +1.8 ps after the ECO stages: the top's hold stays
+       short of +5 ps on one request port path (section Top port paths)
+     - walk-signoff-4, top-signoff-4, release-1.0
+   * - 5. Partition views optimistic
+     - Fixed: views written one corner a session with early and late arcs, checked against flat
+       timing pin by pin (section Partition timing views)
+     - own view check on top-signoff-3 and release-1.0
+   * - 6. Top IR drop
+     - Fixed: V8 under the pads and finger tails; 1.90% to 1.26% (section Top IR drop)
+     - top-signoff-3, top-signoff-4, release-1.0
+   * - 7. Raw ``rst_n`` on handshake outputs
+     - Fixed: two-stage core reset, reviewed (review rows L2 to L5); crossings passes without the
+       reset-domain entry (section Core reset and the handshake outputs)
+     - top-signoff-3, release-1.0
+   * - 8. Repair of paths in neither mode
+     - Fixed: repair runs in func and then in shift with the scan flops' SE held, and ``scan_en``
+       is freed only around electrical repair
+     - walk-signoff-4
+   * - 9. Review table behind
+     - Fixed: rows 6, 11, 12 and 13 name their runs
+     - doc/design_review.rst
+
 Partition clock tree and hold buffers
 -------------------------------------
 

@@ -252,3 +252,14 @@ a typical-only timing view, so every slack here is an estimate.
      - 0
      - 21,186 cells, IR 1.26%, port skew 29 ps; SIGNOFF PASS
      - closure.rst
+   * - release-1.0
+     - 1b67c31
+     - both
+     - ``make signoff`` from a clean clone: both levels to GDS, both sign-off runs, views, own checks
+     - +85.3 / +30.9
+     - 0
+     - +11.9 / +1.8
+     - 0
+     - 0
+     - both levels rebuilt byte for byte (DEF, netlists); SIGNOFF PASS at dlu_walk and dlu_top; all ten own checks pass
+     - release.rst
