@@ -98,6 +98,18 @@ clock-latency:
 flat-timing:
 	CHECK_THREADS=$(CHECK_THREADS) tclsh scripts/flat_timing.tcl
 
+# CLOCK AND HOLD ANALYSIS
+# Tables of both levels' clock trees and hold cells from the sign-off runs and the stage databases of this
+# build, and the drift of FF hold slack from each level's global-route estimate to extraction
+# (runs/clocks.rst). The top's census is taken in func only.
+.PHONY: clock-analysis
+clock-analysis:
+	CHECK_THREADS=$(CHECK_THREADS) tclsh scripts/clock_levels.tcl
+	CHECK_THREADS=$(CHECK_THREADS) CHECK_LEVELS=walk tclsh scripts/hold_census.tcl
+	CHECK_THREADS=$(CHECK_THREADS) CHECK_LEVELS=top CHECK_CENSUS_MODES=func tclsh scripts/hold_census.tcl
+	CHECK_THREADS=$(CHECK_THREADS) CHECK_LEVEL=walk tclsh scripts/hold_drift.tcl
+	CHECK_THREADS=$(CHECK_THREADS) CHECK_LEVEL=top tclsh scripts/hold_drift.tcl
+
 # WORST PATHS
 # The first path of each timing report of both levels' full sign-off runs, as committed excerpts.
 # The run names go into the excerpts' titles: give those of the runs in build/signoff.
