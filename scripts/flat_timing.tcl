@@ -12,7 +12,39 @@ if {[info exists ::env(CHECK_SESSION)]} {
   lassign $::env(CHECK_SESSION) mode corner
   set stem $output/${mode}_$corner
   set failed [catch {
-    load_session flat $mode $corner
+    # PORT REFERENCE
+    # The delivered constraints count the port budgets from the register nearest the mean clock arrival
+    # of the top's own registers, which the top's sign-off run chose in each mode and corner. This
+    # session would take the mean over both levels' registers, so at_mean_arrival here gives the pin
+    # that the top's run applied, read from its constraints as written for the same mode and corner.
+    set applied [read_report [existing $top_run/timing/$mode/$corner/effective.sdc]]
+    set ::port_references {}
+    foreach {- clock pin} [regexp -all -inline -- {-clock \[get_clocks \{(\w+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $applied] {
+      if {[dict exists $::port_references $clock] && [dict get $::port_references $clock] ne $pin} {
+        error "the top's run used two reference pins for $clock"
+      }
+      dict set ::port_references $clock $pin
+    }
+    rename ::source ::session_source
+    proc ::source {file args} {
+      set result [uplevel 1 [list ::session_source $file {*}$args]]
+      if {[file tail $file] eq "sdc.tcl"} {
+        proc ::at_mean_arrival {clock} {
+          if {![dict exists $::port_references $clock]} {
+            error "the top's run names no reference pin for $clock"
+          }
+          return [list -clock $clock -reference_pin [get_pins [dict get $::port_references $clock]]]
+        }
+      }
+      return $result
+    }
+    set loaded [catch {load_session flat $mode $corner} message]
+    rename ::source {}
+    rename ::session_source ::source
+    if {$loaded} {
+      error $message
+    }
+    puts "RESULT note port budgets counted from the top's reference pins: $::port_references"
     if {$mode eq "shift"} {
       puts "RESULT note scan_en freed from case analysis, SE held at 1 on [free_scan_enable] scan flops"
     }
@@ -84,10 +116,7 @@ if {[info exists ::env(CHECK_SESSION)]} {
       [lrange [concat $unconstrained $unclocked] 0 4]"
 
     # SLACK
-    # The port budgets count from the mean clock arrival at the registers, which in this session takes
-    # in the partitions' flops too, while the ports meet only the top's own registers and the top's
-    # sign-off measures the mean over those. Port paths are therefore reported here but judged at the
-    # top, and every other path is judged.
+    # Every path is judged, and those that start or end at a port are counted apart.
     foreach {side check} {max setup min hold} {
       set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
       set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
@@ -241,7 +270,7 @@ foreach {mode corner} $sessions {
         puts [format "%s %s: %s WNS %.1f ps, TNS %.1f ps, %d endpoints; sign-off %s" $mode $corner $check \
           $worst $total $violators [join $compare ", "]]
         if {$port_count} {
-          puts "$mode $corner: $port_count of them on port paths, worst $port_worst ps, judged by the top's sign-off"
+          lappend failures [format "%s %s: %s WNS %s ps on %d port paths" $mode $corner $check $port_worst $port_count]
         }
         if {$other_worst ne "none"} {
           lappend failures [format "%s %s: %s WNS %.1f ps on paths that start and end at registers or macros" \
