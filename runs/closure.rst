@@ -344,7 +344,7 @@ Two stages were added to the top's flow (commit 670dbfa):
   below +8 ps of hold at FF, one flavour slower. A swap stays only if the endpoint gains and every
   pin of the cell keeps 10 ps of hold (or 30 ps of setup), or what it had if that was less. The
   three flavours of a cell share one layout, so the routing and the extraction stay valid and the
-  stage writes no new wires. The aims are 5 ps above the issue's +25/+5 because the session, with
+  stage writes no new wires. The aims are 5 ps above the own aims of +25/+5 ps because the session, with
   both corners loaded, takes one reference register for both; on top-signoff-3's database it read
   -10.0 / -1.1 ps where signoff read -10.1 / -0.9 ps.
 * ``flow/dlu_top/eco.tcl`` moves cells before its repair and full reroute (path straightening).

@@ -8,10 +8,9 @@ The recipe ran the partition to its views and picture; then the partition's sign
 top's flow to GDS; then the top's sign-off run beside ``make views`` and the checks that read only the
 final databases and netlists; then the checks that read the runs and the views.
 
-The clone lay outside the project's folder, where no ``../shared/lock`` stands beside it, so
-signoff's lock check had nothing to compare in this run (N/A at both levels, with that reason). The
-limits files of the release commit equal the locked ones byte for byte, and the lock check passes
-in the project's own checkout (``signoff run signoff/dlu_top.toml --only lock``, PASS 2 of 2).
+The clone had no copy of the locked limits beside it, so signoff's lock check had nothing to compare
+in this run (N/A at both levels, with that reason). The limits files of the release commit equal the
+locked ones byte for byte, and the lock check passes in the project's own checkout (``signoff run signoff/dlu_top.toml --only lock``, PASS 2 of 2).
 
 Both levels rebuilt exactly: the final DEF and netlist of each level are byte for byte those of the
 databases of walk-signoff-4 and top-signoff-4 (md5). The GDS files were not compared byte for byte.

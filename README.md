@@ -66,9 +66,9 @@ runs/release.rst), started at 08:35:59 and ended at 12:29:00 UTC on 2026-12-26 (
 - the own checks: flat timing, clock slew, clock latency, IR maps, SLVT share, scan shift, flat BIST
   with the per-macro sweep, the views against flat timing and both floorplan checks, each PASS.
 
-The clone lay where no `../shared/lock` stood beside it, so signoff's lock check was N/A in this
-run, with that reason; the release commit's limits files equal the lock, and the lock check passes
-in the project's own checkout.
+The clone had no copy of the locked limits beside it, so signoff's lock check was N/A in this run,
+with that reason; the release commit's limits files equal the locked limits, and the lock check
+passes in the project's own checkout.
 
 `signoff/pending` is empty. Signed off: both levels in modes func and shift at SS, TT and FF,
 with typical-only macro views. Not signed off, and listed below as weaknesses: the top's hold at
