@@ -99,7 +99,8 @@ TOP_TIMING_INPUTS = $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_WALK_LIB_SLOW) $(TOP_
 
 .PHONY: top-cts
 top-cts: top-place
-	$(call top_stage,4_1_tree,cts,4_1_tree.odb,$(TOP_BUILD)/3_place.odb $(TOP_TIMING_INPUTS))
+	$(call top_stage,4_1_tree,cts,4_1_tree.odb,$(TOP_BUILD)/3_place.odb $(TOP_TIMING_INPUTS) \
+	  $(TOP_ROOT)/flow/common/clock_tree.tcl)
 	$(call top_stage,4_2_repair,cts_repair,4_2_repair.odb,$(TOP_BUILD)/4_1_tree.odb $(TOP_TIMING_INPUTS))
 	$(call top_stage,4_3_shift,cts_shift,4_cts.odb,$(TOP_BUILD)/4_2_repair.odb $(TOP_TIMING_INPUTS) \
 	  $(TOP_ROOT)/flow/dlu_top/supplies.tcl)
@@ -197,7 +198,7 @@ top-gds-picture: top-final
 	    $(TOP_PYTHON) $(TOP_ROOT)/flow/common/shrink_png.py $(TOP_BUILD)/logs/gds_picture_full.png $(TOP_BUILD)/dlu_top_gds.png 3'
 
 # SIGN-OFF
-# The full run goes to signoff's default folder, where the lead's checks and the top's levels check read it.
+# The full run goes to signoff's default folder, where the own checks and the top's levels check read it.
 TOP_SIGNOFF_INPUTS = $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/1_synth.v \
   $(wildcard $(TOP_ROOT)/signoff/dlu_top*.toml) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_RTL_FILES) \
   $(TOP_WALK_LEF) $(TOP_WALK_VIEWS)/dlu_walk_SS.lib $(TOP_WALK_VIEWS)/dlu_walk_TT.lib $(TOP_WALK_LIB_FAST) $(TOP_WALK_GDS)

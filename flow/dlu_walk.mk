@@ -79,8 +79,10 @@ walk-place: walk-global-place
 # CLOCK TREE
 .PHONY: walk-cts
 walk-cts: walk-place
-	$(call walk_stage,4_1_tree,cts,3_place.odb,4_1_tree.odb,$(WALK_FUNC_SDC) $(WALK_SCRIPTS)/clock_procs.tcl)
-	$(call walk_stage,4_1_cts,cts_balance,4_1_tree.odb,4_1_cts.odb,$(WALK_FUNC_SDC) $(WALK_SCRIPTS)/clock_procs.tcl)
+	$(call walk_stage,4_1_tree,cts,3_place.odb,4_1_tree.odb,$(WALK_FUNC_SDC) $(WALK_SCRIPTS)/clock_procs.tcl \
+	  $(WALK_ROOT)/flow/common/clock_tree.tcl)
+	$(call walk_stage,4_1_cts,cts_balance,4_1_tree.odb,4_1_cts.odb,$(WALK_FUNC_SDC) $(WALK_SCRIPTS)/clock_procs.tcl \
+	  $(WALK_ROOT)/flow/common/clock_tree.tcl)
 	$(call walk_stage,4_2_repair,cts_repair,4_1_cts.odb,4_2_repair.odb,$(WALK_FUNC_SDC) $(WALK_SCRIPTS)/shift_mode.tcl)
 	$(call walk_stage,4_3_detail,cts_detail,4_2_repair.odb,4_cts.odb 4_cts.v,$(WALK_FUNC_SDC))
 	$(call walk_tree_reports,4_cts,placement)
@@ -88,7 +90,8 @@ walk-cts: walk-place
 # ROUTING
 .PHONY: walk-global-route walk-route
 walk-global-route: walk-cts
-	$(call walk_stage,5_1_balance,grt_balance,4_cts.odb,5_1_balance.odb,$(WALK_FUNC_SDC) $(WALK_SCRIPTS)/clock_procs.tcl)
+	$(call walk_stage,5_1_balance,grt_balance,4_cts.odb,5_1_balance.odb,$(WALK_FUNC_SDC) $(WALK_SCRIPTS)/clock_procs.tcl \
+	  $(WALK_ROOT)/flow/common/clock_tree.tcl)
 	$(call walk_stage,5_1_grt,global_route,5_1_balance.odb,5_1_grt.odb,$(WALK_FUNC_SDC) $(WALK_SCRIPTS)/shift_mode.tcl)
 	$(call walk_tree_reports,5_1_grt,global_routing)
 

@@ -183,34 +183,52 @@ proc clock_tree_path {net} {
   return [join $path /]
 }
 
-proc scan_chain_flops {in_prefix out_prefix chain} {
+# A chain is traced from its scan_in port through each flop's SI and QN to its scan_out port. A lockup
+# latch ends one stretch and starts the next, and buffers may stand ahead of a stretch's first flop and
+# after the chain's last. Returns the stretches, each as the net that feeds its first SI, its flops and the pin or
+# port that takes its last QN.
+proc scan_chain_segments {in_prefix out_prefix chain} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "${in_prefix}\[$chain\]"] getNet]
+  set segments {}
+  set head ""
   set flops {}
   while {1} {
     set next ""
+    set latch ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
         set next $inst
-      } elseif {[string match BUF* $master] && ![llength $flops]} {
+      } elseif {[string match BUF* $master] && $head eq ""} {
         set next $inst
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        set latch $iterm
       }
     }
-    if {$next eq ""} {
+    if {$next ne "" && [string match BUF* [[$next getMaster] getName]]} {
+      set net [[$next findITerm Y] getNet]
+    } elseif {$next ne ""} {
+      if {$head eq ""} {
+        set head $net
+      }
+      lappend flops $next
+      set net [[$next findITerm QN] getNet]
+    } elseif {$latch ne "" && [llength $flops]} {
+      lappend segments [list $head $flops $latch]
+      set head ""
+      set flops {}
+      set net [[[$latch getInst] findITerm Q] getNet]
+    } else {
       break
     }
-    if {[string match BUF* [[$next getMaster] getName]]} {
-      set net [[$next findITerm Y] getNet]
-      continue
-    }
-    lappend flops $next
-    set net [[$next findITerm QN] getNet]
   }
+
   set port [$block findBTerm "${out_prefix}\[$chain\]"]
   set tail {}
   foreach bterm [$net getBTerms] {
@@ -219,68 +237,93 @@ proc scan_chain_flops {in_prefix out_prefix chain} {
     }
   }
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
-        [lsearch [[[$inst findITerm Y] getNet] getBTerms] $port] >= 0} {
+    if {![$iterm isOutputSignal] && [buffers_reach $iterm $port]} {
       lappend tail $iterm
     }
   }
-  if {[llength $tail] != 1} {
-    error "chain $chain: [llength $flops] flops traced, but its last net does not reach ${out_prefix}\[$chain\]"
+  if {[llength $tail] != 1 || ![llength $flops]} {
+    error "chain $chain: [llength $flops] flops traced after [llength $segments] latches, but its last net does not reach ${out_prefix}\[$chain\]"
   }
-  return [list $flops [lindex $tail 0]]
+  lappend segments [list $head $flops [lindex $tail 0]]
+  return $segments
 }
 
-proc order_scan_chains {in_prefix out_prefix} {
-  set block [ord::get_db_block]
-  for {set chain 0} {[$block findBTerm "${in_prefix}\[$chain\]"] ne "NULL"} {incr chain} {
-    lassign [scan_chain_flops $in_prefix $out_prefix $chain] flops tail
-    set head [[[lindex $flops 0] findITerm SI] getNet]
-
-    set leaves {}
-    foreach inst $flops {
-      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
-    }
-    set ranked {}
-    dict for {leaf members} $leaves {
-      lappend ranked [list $leaf [clock_tree_path [[[lindex $members 0] findITerm CLK] getNet]]]
-    }
-    set ranked [lsort -index 1 $ranked]
-
-    set order {}
-    lassign [[[lindex $flops 0] findITerm SI] getAvgXY] found x y
-    foreach item $ranked {
-      set left [dict get $leaves [lindex $item 0]]
-      while {[llength $left]} {
-        set best ""
-        set nearest 0
-        for {set index 0} {$index < [llength $left]} {incr index} {
-          lassign [[lindex $left $index] getLocation] inst_x inst_y
-          set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-          if {$best eq "" || $distance < $best} {
-            set best $distance
-            set nearest $index
-          }
-        }
-        set inst [lindex $left $nearest]
-        set left [lreplace $left $nearest $nearest]
-        lassign [$inst getLocation] x y
-        lappend order $inst
-      }
-    }
-
-    set previous $head
-    foreach inst $order {
-      set si [$inst findITerm SI]
-      $si disconnect
-      $si connect $previous
-      set previous [[$inst findITerm QN] getNet]
-    }
-    $tail disconnect
-    $tail connect $previous
-    if {[llength $order] != [llength $flops]} {
-      error "chain $chain: [llength $order] flops ordered of [llength $flops]"
+# Whether a buffer input pin reaches the port through buffers alone, as port and repair buffers stand.
+proc buffers_reach {iterm port} {
+  set inst [$iterm getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {[lsearch [$net getBTerms] $port] >= 0} {
+    return 1
+  }
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal] && [buffers_reach $load $port]} {
+      return 1
     }
   }
-  puts "ordered $chain chains by clock tree leaf"
+  return 0
+}
+
+# Chains from FIRST on are ordered by clock leaf in tree order, each stretch between latches alone.
+proc order_scan_chains {in_prefix out_prefix {first 0}} {
+  set block [ord::get_db_block]
+  set count 0
+  for {set chain $first} {[$block findBTerm "${in_prefix}\[$chain\]"] ne "NULL"} {incr chain} {
+    foreach segment [scan_chain_segments $in_prefix $out_prefix $chain] {
+      order_scan_segment {*}$segment
+    }
+    incr count
+  }
+  puts "ordered $count chains by clock tree leaf"
+}
+
+# One stretch of a chain, from the net that feeds its first SI to the pin or port that takes its last
+# QN, is stitched again leaf by leaf in tree order, each leaf's flops from the nearest onward.
+proc order_scan_segment {head flops tail} {
+  set leaves {}
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set ranked {}
+  dict for {leaf members} $leaves {
+    lappend ranked [list $leaf [clock_tree_path [[[lindex $members 0] findITerm CLK] getNet]]]
+  }
+  set ranked [lsort -index 1 $ranked]
+
+  set order {}
+  lassign [[[lindex $flops 0] findITerm SI] getAvgXY] found x y
+  foreach item $ranked {
+    set left [dict get $leaves [lindex $item 0]]
+    while {[llength $left]} {
+      set best ""
+      set nearest 0
+      for {set index 0} {$index < [llength $left]} {incr index} {
+        lassign [[lindex $left $index] getLocation] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest $index
+        }
+      }
+      set inst [lindex $left $nearest]
+      set left [lreplace $left $nearest $nearest]
+      lassign [$inst getLocation] x y
+      lappend order $inst
+    }
+  }
+
+  set previous $head
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  $tail disconnect
+  $tail connect $previous
+  if {[llength $order] != [llength $flops]} {
+    error "[llength $order] flops ordered of [llength $flops]"
+  }
 }

@@ -62,42 +62,61 @@ foreach iterm $macro_pins {
 }
 puts "[llength $macro_pins] macro clock pins taken off clk_core"
 
-# CLOCK GATES
-# The placer leaves a clock gate beside its enable logic, away from the registers that it clocks, and
-# the gated tree then starts with a long wire from the gate. Each gate moves to the centre
-# of its registers, so that its tree is short and the tree above it carries the distance.
+# CLK_CORE TREES
+# The tree builder would put the clock gates on a macro tree of its own and hold the registers back to
+# it with chains of delay buffers. The clk_core registers hang on leaf buffers of at most 24 registers
+# each instead: each gate's at the gate, which moves to their centre, and the ungated registers under a
+# root of their own. The gates hang on eight feeds by place. The mux output drives the feeds and the
+# register root, and gets its root buffer with the partitions' branches below.
+source $::env(FLOW_SCRIPTS)/clock_tree.tcl
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
-  set loads 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-      incr loads
-    }
-  }
-  if {$loads} {
-    $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
 }
+foreach gate $gates {
+  build_gated_tree $gate 24
+}
+set clk_core [$block findNet clk_core]
+build_register_tree $clk_core 24
+build_feeds $clk_core $gates 8
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
-# CLOCK TREES
-# The tree builder puts the clock gates on a macro tree of their own and delays the ungated registers'
-# tree to meet it with delay buffers of its own. Its latency balancing still added 36 to 50 of them
-# with a derate of 0, so the groups are balanced again below against the latest of them.
+# ACLK AND TCK TREES
+# The tree builder builds the aclk and tck trees. It adds delay buffers of its own, which are bypassed,
+# and the trees are delayed at their roots below.
 clock_tree_synthesis \
+  -clk_nets {aclk_core tck} \
   -delay_buffer_derate 0 \
   -sink_clustering_enable \
   -repair_clock_nets \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L
+
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set moved {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend moved $iterm
+    }
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr bypassed
+}
+puts "$bypassed delay buffers of the tree builder bypassed"
 
 set ::clock_tree_built 1
 read_constraints $::env(TOP_FUNC_SDC)
@@ -356,8 +375,9 @@ for {set round 0} {$round < 3} {incr round} {
 
 # PARTITION BRANCHES
 # The mux output gets one strong buffer, which feeds the register tree and four branches, so that the
-# mux sees the same load while the branches are tuned. Each partition's branch is a chain of BUFx12
-# from beside the root to beside the partition's clk pin.
+# mux sees the same load while the branches are tuned. Each partition's branch is a chain of BUFx16f
+# from beside the root, at most 90 um apart, to a BUFx12 beside the partition's clk pin, the cell that
+# the partition's timing views are written with.
 set insertion [partition_insertion $::env(TOP_WALK_LIB_SLOW)]
 set mux [[[$block findNet clk_core] getFirstOutput] getInst]
 lassign [$mux getLocation] root_x root_y
@@ -376,7 +396,8 @@ foreach iterm [$mux_net getITerms] {
   }
 }
 set root_net [[$root_buffer findITerm Y] getNet]
-set branch_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set branch_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set pin_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set placement_offset [expr {round(3.0 * $dbu)}]
 set branches {}
 foreach iterm $macro_pins {
@@ -389,10 +410,9 @@ foreach iterm $macro_pins {
   set box [$inst getBBox]
   set pin_side_x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $placement_offset :
     [$box xMax] + $placement_offset}]
-  # Stages of the branch stand at most 50 um apart, from beside the root to beside the pin.
   set start_y [expr {$root_y + $placement_offset}]
   set length [expr {abs($pin_side_x - $root_x) + abs($pin_y - $start_y)}]
-  set stages [expr {max(1, int(ceil($length / (50.0 * $dbu))))}]
+  set stages [expr {max(1, int(ceil($length / (90.0 * $dbu))))}]
   set points [list root ${name}_clk_trunk $root_x $start_y]
   for {set stage 1} {$stage < $stages} {incr stage} {
     set share [expr {double($stage) / $stages}]
@@ -402,7 +422,7 @@ foreach iterm $macro_pins {
   lappend points pin ${name}_clk $pin_side_x $pin_y
   set previous $root_net
   foreach {part net_name x y} $points {
-    set buffer [odb::dbInst_create $block $branch_master ${name}_clk_$part]
+    set buffer [odb::dbInst_create $block [expr {$part eq "pin" ? $pin_master : $branch_master}] ${name}_clk_$part]
     [$buffer findITerm A] connect $previous
     set previous [odb::dbNet_create $block $net_name]
     $previous setSigType CLOCK
@@ -555,6 +575,14 @@ foreach inst [$block getInsts] {
 }
 set steps [delay_to $tck_loads $tck_pins $register_latency]
 puts [format "tck tree: %d delay buffers, %.1f ps against %.1f ps for clk" $steps [latency $tck_pins] $register_latency]
+
+# SCAN ORDER
+# The chains were stitched by place before the trees existed. Each stretch between a chain's ends and
+# its lockup latches keeps its flops and is stitched again leaf by leaf in tree order, so that a shift
+# path stays on one leaf or crosses to a near branch, which saves the hold cells of paths between
+# clock groups. The partitions take chains 0 to 31.
+source $::env(FLOW_SCRIPTS)/scan.tcl
+order_scan_chains scan_in scan_out 32
 
 detailed_placement
 check_placement -verbose

@@ -22,8 +22,9 @@ set_case_analysis 0 $test_inputs
 # CLOCK TRUNKS
 # The clk and aclk wires run from their ports at the die's edges to the test clock muxes at its centre,
 # about 175 um. repair_design leaves clock nets alone, and in shift these wires are data under the slew
-# limit, so each becomes a trunk of buffers. The tck trunk follows the tree, since the tree builder
-# would take a chain on the tck port's net for the whole tree and build none for the registers there.
+# limit, so each becomes a trunk of buffers, BUFx16f no more than 90 um apart, which keeps the trunk
+# to two stages. The tck trunk follows the tree, since the tree builder would take a chain on the tck
+# port's net for the whole tree and build none for the registers there.
 source $::env(TOP_SCRIPTS)/trunk.tcl
 set block [ord::get_db_block]
 foreach port {clk aclk} {
@@ -31,7 +32,7 @@ foreach port {clk aclk} {
   if {[llength $loads] != 1} {
     error "$port drives [llength $loads] pins, expected its test clock mux alone"
   }
-  clock_trunk $port [lindex $loads 0]
+  clock_trunk $port [lindex $loads 0] $port 90.0 BUFx16f_ASAP7_75t_L
 }
 
 # SETUP REPAIR

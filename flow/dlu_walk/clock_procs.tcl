@@ -1,3 +1,5 @@
+source $::env(FLOW_SCRIPTS)/clock_tree.tcl
+
 # TREE QUERIES
 proc is_buffer {inst} {
   string match BUF* [[$inst getMaster] getName]
@@ -51,17 +53,9 @@ proc location {inst} {
 }
 
 # TREE EDITS
+# Every clock buffer stands on a supply strap (place_clock_buffer in the shared clock tree procs).
 proc new_buffer {master_name name input location} {
-  global block db
-  set buffer [odb::dbInst_create $block [$db findMaster $master_name] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  lassign $location x y
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $buffer setPlacementStatus PLACED
-  return $buffer
+  place_clock_buffer $master_name $name $input $location
 }
 
 proc centre {insts} {
@@ -99,11 +93,19 @@ proc clock_groups {macro_lead} {
       }
       set iterm $next
     }
-    set inst [$iterm getInst]
-    if {[$inst getName] eq "clkbuf_gate_trunk"} {
+    if {[string match clkbuf_gate_* [[$iterm getInst] getName]]} {
       continue
     }
-    if {[string match clkbuf_u_bank* [$inst getName]]} {
+    if {$tree_root ne ""} {
+      error "the clock root drives more than the register tree and the gate feeds"
+    }
+    set tree_root $iterm
+  }
+  lappend groups [list $tree_root [register_sinks $root_net] 0.0]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend groups [list [$inst findITerm CLK] [register_sinks [[$inst findITerm GCLK] getNet]] 0.0]
+    } elseif {[string match clkbuf_u_bank* [$inst getName]]} {
       set macro_pins {}
       foreach load [[[$inst findITerm Y] getNet] getITerms] {
         if {![$load isOutputSignal]} {
@@ -111,16 +113,6 @@ proc clock_groups {macro_lead} {
         }
       }
       lappend macro_groups [list [$inst findITerm A] $macro_pins $macro_lead]
-    } elseif {$tree_root eq ""} {
-      set tree_root $iterm
-    } else {
-      error "the clock root drives more than the register tree, the gates' trunk and the macros"
-    }
-  }
-  lappend groups [list $tree_root [register_sinks $root_net] 0.0]
-  foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend groups [list [$inst findITerm CLK] [register_sinks [[$inst findITerm GCLK] getNet]] 0.0]
     }
   }
   concat $groups $macro_groups

@@ -20,6 +20,9 @@ report_tns
 # hold 4 to 6 ps worse than the block alone.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 estimate_parasitics -placement
+# Hold repair may use the kit's delay cells, which the dont-use list bars with the other xp cells. One
+# HB4xp67 gives about as much delay at FF as two BUFx2.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10 -setup_margin 10 -verbose
 estimate_parasitics -placement
 

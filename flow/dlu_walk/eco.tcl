@@ -16,13 +16,13 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
 # HOLD BY THRESHOLD VOLTAGE
-# Hold misses left after routing, a few picoseconds at the macros' write data, are mended by moving
-# the low-Vt cells of each failing path to RVT. The flavours share footprint and pins, so every wire
-# stays as routed. Each round takes the worst paths again.
+# Paths left within 10 ps of a hold miss after routing, about 1% of those that global routing left at
+# its 10 ps margin, are mended by moving their low-Vt cells to RVT. The flavours share footprint and
+# pins, so every wire stays as routed. Each round takes the worst paths again.
 proc swap_for_hold {} {
   set swapped {}
   for {set round 0} {$round < 8} {incr round} {
-    set paths [find_timing_paths -path_delay min -slack_max 2.0 -group_path_count 200 -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay min -slack_max 10.0 -group_path_count 200 -endpoint_path_count 1]
     if {![llength $paths]} {
       break
     }

@@ -40,12 +40,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(WALK_BUILD)/reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 
-# Extracted hold came out up to 15 ps worse than this estimate on the first routed partitions, so
-# hold is repaired to 20 ps here.
+# On release 1.0's partition, extraction moved the FF hold slack of the endpoints within 40 ps of this
+# estimate by -6.9 ps at the first percentile and -13.1 ps at worst, so hold is repaired to 10 ps here
+# and the routed stage mends the few paths beyond it.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 20 -setup_margin 5
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 10 -setup_margin 5
 enter_shift_mode
-repair_timing -hold -hold_margin 20 -setup_margin 5
+repair_timing -hold -hold_margin 10 -setup_margin 5
 leave_shift_mode
 global_route -start_incremental
 detailed_placement
