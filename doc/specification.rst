@@ -444,27 +444,65 @@ at the registers where the two meet (a delay at its root), so these bits need no
 Clock trees
 ~~~~~~~~~~~
 
-The partition's tree has one root buffer beside the ``clk`` pin. It drives the tree of the
-ungated registers, a trunk to the 46 clock gates and one buffer beside each node macro's clock pin.
-Each gate keeps the tree of its own registers, and delay buffers ahead of each gate and ahead of the
-register tree bring every group of registers to one mean arrival. The groups are balanced at FF,
-where hold is judged, first on the placement estimate and again on the global routes. Wire delay
-does not scale between corners as cell delay does, so the groups spread further at SS, where setup
-has room for it.
+Both levels build their ``clk`` trees from the placement, without the tree builder. Each clock gate
+stands at the centre of its registers, which hang on BUFx12f leaves of at most 24 registers spanning
+at most 40 um (width plus height). A gate with more than two leaves drives them through one BUFx16f
+beside it, since a gate's own output is slow to drive a spread load. The ungated registers hang on
+leaves the same way, under a register root of their own. The gates hang on eight feeds grouped by
+place. A register is therefore four cells below the root (feed, gate, driver and leaf), or three
+(register root, driver and leaf). Every clock buffer stands on a VSS strap of the core grid, since a
+strong clock buffer far along the rails from a strap sets the IR drop.
+
+At the partition a BUFx16f root at the centre of the feeds and the register root drives them, and
+the ``clk`` pin drives the wire to it. The node macros hang on a trunk of their own from the pin, with
+one buffer below each macro's clock pin, so their long wires stay off the root. Delay buffers ahead
+of each gate and of the register root bring every group of registers to one mean arrival. The
+groups are balanced at FF, where hold is judged, first on the placement estimate and again on the
+global routes. Wire delay does not scale between corners as cell delay does, so the groups spread
+further at SS, where setup has room for it. The partition's views give 128 to 248 ps of insertion
+delay from the pin at SS and 89 to 155 ps at FF (walk-signoff-5's build), against 213 to 376 ps and
+142 to 238 ps with the tree builder's trees.
 
 The node macros are clocked 40 ps ahead of the registers' mean arrival at FF, and further ahead at
 SS. The macro's view asks 50 ps of hold at every input, and with the 8 ps hold uncertainty and the
 on-chip variation of the two clock branches, a scan flop's clock-to-output at FF (about 48 ps) and a
 short wire leave a register-to-macro path about 25 ps short of hold when both are clocked together.
 The lead covers that estimate with about 15 ps to spare, so the 552 macro inputs need no delay cells
-for the macro's own hold. It costs the register-to-macro paths the same time at setup, where the
-address inputs keep 129 ps of slack at SS on the signed-off partition, and it adds as much hold
-margin to the read paths as it takes from them.
+for the macro's own hold. It costs the register-to-macro paths the same time at setup, and it adds
+as much hold margin to the read paths as it takes from them.
 
-The scan chains are stitched by place before the tree is built and ordered again once it stands.
-Each chain keeps its flops and its ends, and takes them leaf by leaf in the tree's own order, so
-that a shift path stays on one leaf or crosses to a neighbouring branch that shares most of its
-clock path.
+At the top the ``clk`` and ``aclk`` ports drive trunks of two BUFx16f stages, at most 90 um apart,
+to the test clock muxes at the die's centre. The ``clk`` mux drives a BUFx16f root, which feeds the
+register root, the gates' feeds and one branch to each partition: BUFx16f stages at most 90 um apart
+and a BUFx12 beside the partition's pin, the cell that the partition's views are written with. A
+partition's registers arrive at its pin's arrival plus the insertion delay of the view, whose
+midpoint stands for them. Every group of the top's registers is delayed at SS to the latest group,
+which is a partition's, so that the flops on either side of the boundary see little skew. The root
+arrives at 150 ps at SS and the partitions' pins at 226 ps, which puts the partitions' registers at
+354 to 474 ps and the top's ``clk`` registers at 446 ps on average (top-signoff-5's build, clock
+latency check), against 688 ps in release 1.0. The tree builder builds only the ``aclk`` and
+``tck`` trees, and its own delay buffers are bypassed.
+
+The port budgets count from a reference register at the mean arrival, and the port registers share
+only the root with it. The 5% derates on both clock paths below the root therefore narrow each port's
+window by about a tenth of the register latency below the root: about 30 ps at SS with the root at
+150 ps and the registers at 446 ps, against about 50 ps in release 1.0. The port registers are
+balanced with the others and carry no offset of their own, because an offset only trades setup
+against hold within the same window.
+
+Hold is repaired at FF to 10 ps at the partition's tree stage and to 5 ps at the top's, on the
+placement estimate, and to 10 ps at both levels on the global routes. On release 1.0's databases,
+extraction moved the FF hold slack of the endpoints within 40 ps of the global-route estimate by
+-6.9 ps at the first percentile in the partition (-13.1 ps at worst) and by -14.5 ps at the top
+(-22.7 ps at worst), so that a 10 ps margin held 99.9% and 97.8% of them. The routed stages mend the
+rest. The partition moves the cells of every path within 10 ps of a miss to RVT, and the top's ECO
+repairs hold on its own extraction. Hold repair at both levels may use the kit's delay cells
+(HB1xp67 to HB4xp67).
+
+The scan chains are stitched by place before the trees are built and ordered again once they stand.
+Each stretch of a chain between its ends and its lockup latches keeps its flops and takes them leaf
+by leaf in the tree's own order, so that a shift path stays on one leaf or crosses to a neighbouring
+branch that shares most of its clock path.
 
 The TAP's start request crosses into ``clk``, and the BIST status crosses into ``tck``, through
 two-flop synchronizers (``dlu_sync``). The start request is one bit, and the fail bits hold still

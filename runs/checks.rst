@@ -76,6 +76,31 @@ Checks added at closure, each seen failing once:
      - ``LOAD_INDEX read at edge 682 beside a write at edge 682 returns 000000ab``; ``starts from
        CONTROL at edge 15405 and the TAP at edge 15405 gave no BIST``; a wrong bound for tag 62
 
+Checks added for release 1.1, each seen failing once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - ``scripts/flat_timing.tcl``, port paths counted from the top's reference pins
+     - release-1.0's runs with a copy of the constraints whose request inputs have 1,200 ps of
+       input delay instead of 810
+     - ``FAIL func SS: setup WNS -359.1 ps on 310 port paths``, ``FAIL func FF: setup WNS -188.7 ps
+       on 310 port paths`` and ``FLAT TIMING FAIL (2 problems)``. On release-1.0's own constraints
+       the same check passes with the top run's figures exactly (setup +30.9 ps, hold +1.8 ps).
+   * - ``scripts/hold_drift.tcl``
+     - its first version, which started the extracted session in OpenROAD, whose ``read_verilog``
+       needs a LEF first
+     - ``FAIL extracted func: ORD-2010`` for each extracted session and ``HOLD DRIFT FAIL``
+   * - ``scripts/clock_levels.tcl``
+     - a copy of the partition's signoff run without its SPEF files
+     - ``missing file .../parasitics/FF.spef`` and no ``csv``, ``groups`` or ``end`` result, exit 1
+   * - ``scripts/hold_census.tcl``
+     - the same copy, and a stage list naming ``4_2_cts``, which no flow writes
+     - ``missing file .../4_2_cts.odb`` and the missing SPEF for both census sessions, exit 1
+
 Checks of the routed levels
 ---------------------------
 

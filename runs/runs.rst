@@ -263,3 +263,36 @@ a typical-only timing view, so every slack here is an estimate.
      - 0
      - both levels rebuilt byte for byte (DEF, netlists); SIGNOFF PASS at dlu_walk and dlu_top; all ten own checks pass
      - release.rst
+   * - walk-B1
+     - 2b6477f less the strap placement
+     - dlu_walk
+     - GDS, clock trees from the placement, hold repair with delay cells and a 10 ps global-route margin
+     - +53.2
+     - 0
+     - +6.0
+     - 0
+     - 
+     - 348 hold cells; SIGNOFF FAIL on ir (VSS 0.58% at a clock driver far from a VSS strap)
+     - clocks.rst
+   * - walk-signoff-5
+     - 2b6477f
+     - dlu_walk
+     - build B2 to GDS and views, full sign-off with --record
+     - +70.6
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 25,899 cells, 356 hold cells, view insertion 128 to 248 ps at SS, IR 0.19%; SIGNOFF PASS
+     - clocks.rst
+   * - top-signoff-5
+     - 2b6477f
+     - dlu_top
+     - build B2 to GDS on walk-signoff-5's views, full sign-off with --record
+     - +22.0
+     - 0
+     - +5.6 (func), +1.9 (shift)
+     - 0
+     - 0
+     - 17,403 cells, 1,089 hold cells, clk registers at 446 ps mean at SS, IR 1.26%; SIGNOFF PASS, lock PASS
+     - clocks.rst
