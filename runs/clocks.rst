@@ -283,8 +283,21 @@ Flat and own checks
 On top-signoff-5 and walk-signoff-5: flat timing PASS, now with the port paths counted from the top
 run's reference pins and judged (setup +22.0 ps at SS, hold +5.6 ps at FF in func and +1.9 ps in
 shift, the top's own paths in each case). Clock slew, clock latency, IR maps, SLVT share, scan shift
-through 48 chains, flat BIST (21 runs) and both floorplan checks PASS. The view check ran after this
-record was written; its result is in the README.
+through 48 chains, flat BIST (21 runs) and both floorplan checks PASS. The view check FAILS:
+
+.. code-block:: text
+
+   FF: output setup arrival rise  largest difference   -9.28 ps at u_walk3/done_seq[2] (view 367.59, flat 376.87)
+   FF: input hold slack           largest difference  +12.88 ps at u_walk2/rst_n (view 105.56, flat 92.68)
+   SS: input hold slack           largest difference  +15.79 ps at u_walk2/rst_n (view 236.71, flat 220.92)
+   FAIL SS: 2511 figures differ by more than 5.0 ps
+   VIEW CHECK FAIL (3 problems, tolerance 5.0 ps, ...)
+
+The views run early by about the delay of the wire from the partition's ``clk`` pin to its root,
+which B2 moved from beside the pin to the centre of the feeds. The likely cause, not yet confirmed:
+the view's writer takes the delay from the pin to the nearest load out of every arc as the driving
+cell's (``flow/dlu_walk/abstract.tcl``, section CLOCK PORT DRIVE), and that load is now 50 um away. This was not seen before routing B2,
+since no check compares the views at placement.
 
 Against the aims
 ~~~~~~~~~~~~~~~~
@@ -333,5 +346,7 @@ Open after B2
 * The top's shift hold is +1.9 ps on the BIST status into the test port's synchronizer, where the
   ``clk`` registers' tree and the ``tck`` tree meet in shift. The routed shift stage repairs hold to
   5 ps, and the threshold-voltage stage times func only.
-* Both are one routing round each from their aims. Release 1.1 is not run yet: it needs a clean
+* The view check fails, as above. The top's balance read the partitions' registers early by the
+  same few ps, which the flat timing includes.
+* The top's setup and shift hold are each one routing round from their aims. Release 1.1 is not run yet: it needs a clean
   ``make signoff`` from a clone with the locked limits beside it, early in a session.

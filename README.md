@@ -75,6 +75,61 @@ with typical-only macro views. Not signed off, and listed below as weaknesses: t
 FF is positive but short of the own +5 ps aim on one request port path, and every figure that
 touches a macro is an estimate.
 
+## Release 1.1 work
+
+Release 1.1 shortens the clock trees at both levels and cuts the hold cells that they and the group
+balancing caused, with the RTL, the locked limits and the testbench unchanged (runs/clocks.rst;
+Specification, section Clock trees). Both levels now build their `clk` trees from the placement:
+each clock gate at the centre of its registers on leaves of at most 24, ungated registers under a
+root of their own, gate feeds by place, every clock buffer on a supply strap, the top's trunks and
+partition branches in two BUFx16f stages, and the top's scan chains ordered by clock leaf. Hold
+repair may use the kit's delay cells at both levels, and the partition's global-route margin is
+10 ps, measured against what extraction moved on release-1.0's databases.
+
+Build B2 of the flow at commit 2b6477f was signed off at both levels, `signoff run ... --record`
+with SIGNOFF PASS at `dlu_walk` (walk-signoff-5, 28 checks) and at `dlu_top` (top-signoff-5,
+29 checks, the lock check passing). Every own check passed but the view check. B2 is not a
+release: no `make signoff` has run from a clean clone of it yet.
+
+| Figure | release-1.0 | B2 | Aim for 1.1 |
+|---|---|---|---|
+| Top `clk` register arrival at SS, mean (clock latency check) | 688 ps | 446 ps | at most 500 ps: met |
+| Partition insertion delay at SS, max (view) | 376 ps | 248 ps | at most 280 ps: met |
+| Hold cells, partition (all stages) | 4,030 | 356 | at most 2,000: met |
+| Hold cells, top (all stages) | 4,229 | 1,089 | at most 2,100: met |
+| Setup at SS, partition / top / flat | +85.3 / +30.9 / +30.9 ps | +70.6 / +22.0 / +22.0 ps | at least +25 ps: **top and flat miss by 3.0 ps** |
+| Hold at FF, partition / top / flat | +11.9 / +1.8 / +1.8 ps | +6.5 / +1.9 / +1.9 ps (shift); +5.6 ps in func | at least +5 ps: **top and flat miss by 3.1 ps in shift** |
+| Power, partition / top with its partitions (estimates) | 19.58 / 92.56 mW | 19.47 / 91.35 mW | lower: met |
+| Clock network's power, partition / top | 1.06 / 2.66 mW | 0.98 / 1.96 mW | |
+| Placed cells, partition / top | 29,892 / 21,186 | 25,899 / 17,403 | |
+| Clock skew / port skew / clock-pin slew, partition | 82 / 32 / 45.6 ps | 45 / 13 / 34.2 ps | slew at most 60, port skew at most 62.5 |
+| Clock skew / port skew / clock-pin slew, top | 154 / 29 / 35.1 ps | 121 / 29 / 45.6 ps | slew at most 60, port skew at most 62.5 |
+| IR drop, partition / top | 0.34% / 1.26% | 0.19% / 1.26% | 0.4% / 2.0% |
+
+The own checks on B2: flat timing, clock slew, clock latency, IR maps, SLVT share, scan shift through
+48 chains, flat BIST (21 runs) and both floorplan checks PASS. The view check **FAILS**: the
+partition's views give clock-to-output arrivals up to 9.3 ps earlier than flat timing (FF,
+`done_seq`), and input slacks up to 15.8 ps apart at `rst_n` (SS), against 5 ps allowed. The flat
+timing check now counts the port budgets from the reference pins that the top's sign-off run
+applied, as the delivered constraints state, and fails on a negative port slack; on release-1.0's
+runs it reads the top's +30.9 / +1.8 ps exactly.
+
+Open for release 1.1:
+
+- The top's setup is +22.0 ps on `req_valid` to `u_request.u_buffer.count[1]`, whose cells are
+  already SLVT; the request port's window, set by the derates on the clock paths below the root, is
+  still the narrowest.
+- The top's hold in shift is +1.9 ps on `u_bist.status_fail[12]` to
+  `u_tap.u_status_sync.stage1[14]`, where the `clk` and `tck` trees meet in shift; the routed
+  shift stage repairs to 5 ps, and the threshold-voltage stage times func only.
+- The partition's views are early against flat timing by up to 9.3 ps (view check FAIL). The likely
+  cause, not yet confirmed: B2 moved the partition's root from beside the `clk` pin to the centre
+  of its feeds, so the pin now drives about 50 um of wire inside the partition, and the view's
+  writer takes the delay from the pin to the nearest load out of every arc as if it were the
+  driving cell's (`flow/dlu_walk/abstract.tcl`, section CLOCK PORT DRIVE). The top's balance then
+  read the partitions' registers early by as much.
+- Release 1.1 itself: one `make signoff` from a clean clone with the locked limits beside it.
+
 ## RTL freeze
 
 The RTL was frozen at commit 3c1949a, after the first full sign-off of both levels. One change has
@@ -89,6 +144,9 @@ partition's RTL is unchanged.
 | `dlu_top` | 267.678 x 349.110 um die | 13,397 | 14,221 | 21,186 | release-1.0 |
 
 ## What is closed and what is open
+
+This section describes release 1.0. The release 1.1 work, its figures from build B2 and what is
+open for it are in the section above.
 
 Closed (runs/closure.rst):
 
@@ -135,10 +193,10 @@ Weaknesses:
   path, which no branch removes.
 - The partition's setup fell to +85.3 ps, since its groups are balanced at FF and spread further at
   SS, and 3,287 hold buffers still come at global route, where the 20 ps margin catches the paths
-  between clock groups.
+  between clock groups (356 hold cells in all in build B2).
 - The partition's SS insertion delay rose (its view's max_clock_tree_path from 309 to 376 ps),
   which the top's tree follows, and with it the on-chip variation that the top's port paths carry
-  without common-path credit.
+  without common-path credit (248 ps in build B2).
 - Signoff's ir check at the top takes the partitions' power from the partition's own run; without
   that run's report it counted the partitions at 0 mW without a warning.
 - Every timing, power and IR figure rests on typical-only macro views.
