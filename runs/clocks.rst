@@ -293,10 +293,12 @@ through 48 chains, flat BIST (21 runs) and both floorplan checks PASS. The view 
    FAIL SS: 2511 figures differ by more than 5.0 ps
    VIEW CHECK FAIL (3 problems, tolerance 5.0 ps, ...)
 
-The views run early by about the delay of the wire from the partition's ``clk`` pin to its root,
-which B2 moved from beside the pin to the centre of the feeds. The likely cause, not yet confirmed:
-the view's writer takes the delay from the pin to the nearest load out of every arc as the driving
-cell's (``flow/dlu_walk/abstract.tcl``, section CLOCK PORT DRIVE), and that load is now 50 um away. This was not seen before routing B2,
+The likely cause is the change that B2 made at the ``clk`` pin: the root moved from beside the pin
+to the centre of the feeds, so the pin drives about 50 um of wire inside the partition. The views are
+written with a BUFx12 driving cell on the pin (``flow/dlu_walk/abstract.tcl``), while flat timing has
+the top's BUFx12 and its own wire ahead of it. The delay that the writer takes out of every arc, from
+the pin to the root, reads 12.7 ps at FF on walk-signoff-5, about a BUFx12's own, so the wire's part
+in the difference is not yet known. This was not seen before routing B2,
 since no check compares the views at placement.
 
 Extraction against the global-route estimate on B2

@@ -123,11 +123,13 @@ Open for release 1.1:
   `u_tap.u_status_sync.stage1[14]`, where the `clk` and `tck` trees meet in shift; the routed
   shift stage repairs to 5 ps, and the threshold-voltage stage times func only.
 - The partition's views are early against flat timing by up to 9.3 ps (view check FAIL). The likely
-  cause, not yet confirmed: B2 moved the partition's root from beside the `clk` pin to the centre
-  of its feeds, so the pin now drives about 50 um of wire inside the partition, and the view's
-  writer takes the delay from the pin to the nearest load out of every arc as if it were the
-  driving cell's (`flow/dlu_walk/abstract.tcl`, section CLOCK PORT DRIVE). The top's balance then
-  read the partitions' registers early by as much.
+  cause is the change that B2 made at the `clk` pin: the root moved from beside the pin to the centre
+  of the feeds, so the pin now drives about 50 um of wire inside the partition. The views are
+  written with a BUFx12 driving cell on the pin (`flow/dlu_walk/abstract.tcl`), while flat timing
+  has the top's BUFx12 and its own wire ahead of it. On walk-signoff-5 at FF the delay that the
+  writer takes out, from the pin to the root, is 12.7 ps, about a BUFx12's own, so how the wire
+  enters the difference is not yet known. The top's balance read the partitions' registers early by
+  as much as the views are.
 - Release 1.1 itself: one `make signoff` from a clean clone with the locked limits beside it.
 
 ## RTL freeze
