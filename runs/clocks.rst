@@ -295,10 +295,11 @@ through 48 chains, flat BIST (21 runs) and both floorplan checks PASS. The view 
 
 The likely cause is the change that B2 made at the ``clk`` pin: the root moved from beside the pin
 to the centre of the feeds, so the pin drives about 50 um of wire inside the partition. The views are
-written with a BUFx12 driving cell on the pin (``flow/dlu_walk/abstract.tcl``), while flat timing has
-the top's BUFx12 and its own wire ahead of it. The delay that the writer takes out of every arc, from
-the pin to the root, reads 12.7 ps at FF on walk-signoff-5, about a BUFx12's own, so the wire's part
-in the difference is not yet known. This was not seen before routing B2,
+written with a BUFx12 driving cell on the pin, and the writer takes the delay from the pin to the
+nearest load out of every arc as the driving cell's (``flow/dlu_walk/abstract.tcl``, section CLOCK
+PORT DRIVE). On walk-signoff-5 at FF that delay reads 12.7 ps with the BUFx12 and 9.8 ps with an ideal
+driver on the pin, so about 10 ps of it is the partition's own wire, which the views then leave out.
+The fix is to take out only the difference between the two, the driving cell's own part. This was not seen before routing B2,
 since no check compares the views at placement.
 
 Extraction against the global-route estimate on B2

@@ -125,11 +125,11 @@ Open for release 1.1:
 - The partition's views are early against flat timing by up to 9.3 ps (view check FAIL). The likely
   cause is the change that B2 made at the `clk` pin: the root moved from beside the pin to the centre
   of the feeds, so the pin now drives about 50 um of wire inside the partition. The views are
-  written with a BUFx12 driving cell on the pin (`flow/dlu_walk/abstract.tcl`), while flat timing
-  has the top's BUFx12 and its own wire ahead of it. On walk-signoff-5 at FF the delay that the
-  writer takes out, from the pin to the root, is 12.7 ps, about a BUFx12's own, so how the wire
-  enters the difference is not yet known. The top's balance read the partitions' registers early by
-  as much as the views are.
+  written with a BUFx12 driving cell on the pin, and the writer takes the delay from the pin to the
+  nearest load out of every arc as the driving cell's (`flow/dlu_walk/abstract.tcl`, section CLOCK
+  PORT DRIVE). On walk-signoff-5 at FF that delay reads 12.7 ps with the BUFx12 and 9.8 ps with an
+  ideal driver, so about 10 ps of it is the partition's own wire, which the views then leave out.
+  The top's balance read the partitions' registers early by as much.
 - Release 1.1 itself: one `make signoff` from a clean clone with the locked limits beside it.
 
 ## RTL freeze
