@@ -45,13 +45,26 @@ proc port_clock {clock_port} {
 
 # CLOCK PORT DRIVE
 # The top puts a buffer of this cell beside each partition's clock pin, so the view is timed with the
-# transition that it gives. Its own delay is taken out of every arc below.
-proc drive_model_clock {clock_port cell} {
+# transition that it gives. Its own delay is taken out of every arc below, and the wire from the pin
+# to the tree's root, about 50 um inside the partition, stays in: the cell's part is the arrival at
+# the nearest load with the cell less that with an ideal driver. The part barely depends on the
+# derates, which the output arcs leave out, so it is measured once, with the derates in place.
+proc drive_model_clock {clock_port cell reload} {
+  set ideal [drive_delays [get_ports $clock_port]]
   set_driving_cell -lib_cell $cell -pin Y [get_ports $clock_port]
+  {*}$reload
+  set driven [drive_delays [get_ports $clock_port]]
+  set ::clock_drive {}
+  foreach side {min max} {
+    foreach edge {rise fall} {
+      dict set ::clock_drive $side $edge [expr {[dict get $driven $side $edge] - [dict get $ideal $side $edge]}]
+    }
+  }
+  puts "clock pin drive: $::clock_drive ps of [dict get $driven max rise] ps to the nearest load"
 }
 
 # OpenSTA puts a port's driving cell on the wire to its loads, not on the port. The delay to the
-# nearest load, the driving cell's with the short wire to the first buffer, is taken out of each arc.
+# nearest load, the driving cell's with the wire to the first buffer, is taken out of each input arc.
 proc drive_delays {port} {
   set name [get_full_name $port]
   set port_arrival [port_times $port arrival]
@@ -92,7 +105,7 @@ proc drive_delays {port} {
 proc measure_input_checks {clock_port names transitions} {
   set clock [port_clock $clock_port]
   set period [get_property $clock period]
-  set clock_arrival [drive_delays [get_ports $clock_port]]
+  set clock_arrival $::clock_drive
 
   create_clock -name view_launch -period $period
   set inputs [lmap name $names {get_ports $name}]
@@ -153,7 +166,7 @@ proc measure_input_checks {clock_port names transitions} {
 proc measure_output_arcs {clock_port names loads reload} {
   unset_timing_derate
   set result {}
-  dict set result clock [drive_delays [get_ports $clock_port]]
+  dict set result clock $::clock_drive
   set clock_arrival [dict get $result clock]
   foreach load $loads {
     set_load $load [all_outputs]
@@ -344,8 +357,8 @@ proc rewrite_model {source target clock_port template axis transitions outputs c
 # One call for the whole view: the model is written to PARTIAL, timed and written over to TARGET.
 # RELOAD reads the session's parasitics again.
 proc write_block_view {library clock_port drive_cell transitions partial target reload} {
-  drive_model_clock $clock_port $drive_cell
   {*}$reload
+  drive_model_clock $clock_port $drive_cell $reload
   write_timing_model -library_name $library $partial
   lassign [model_arcs $partial] template axis loads output_names input_names
   set checks [measure_input_checks $clock_port $input_names $transitions]
