@@ -299,7 +299,23 @@ written with a BUFx12 driving cell on the pin, and the writer takes the delay fr
 nearest load out of every arc as the driving cell's (``flow/dlu_walk/abstract.tcl``, section CLOCK
 PORT DRIVE). On walk-signoff-5 at FF that delay reads 12.7 ps with the BUFx12 and 9.8 ps with an ideal
 driver on the pin, so about 10 ps of it is the partition's own wire, which the views then leave out.
-The fix is to take out only the difference between the two, the driving cell's own part. This was not seen before routing B2,
+
+The writer now takes out only the difference between the two, the driving cell's own part (2.9 ps
+at FF, 6.6 ps at SS). Written again from walk-signoff-5's routed partition (``make walk-abstract
+views``) and checked against the same flat netlists (``make view-check``):
+
+.. code-block:: text
+
+   SS: output hold arrival rise   largest difference   +3.23 ps at u_walk3/scan_out[3] (view 531.96, flat 528.73)
+   SS: input hold slack           largest difference   +6.80 ps at u_walk2/rst_n (view 227.72, flat 220.92)
+   FF: output hold arrival rise   largest difference   +2.13 ps at u_walk3/done_lo[13] (view 318.78, flat 316.65)
+   FF: input hold slack           largest difference   +3.09 ps at u_walk2/rst_n (view 95.77, flat 92.68)
+   FAIL SS: 4 figures differ by more than 5.0 ps
+   VIEW CHECK FAIL (1 problems, tolerance 5.0 ps, ...)
+
+Every figure now agrees within 3.3 ps but the four ``rst_n`` pins' input hold slack at SS (6.6 to
+6.8 ps). The corrected views give the partition's insertion delay at SS as 136 to 256 ps (248 ps in
+B2's views). The top of B2 was not built again on them. This was not seen before routing B2,
 since no check compares the views at placement.
 
 Extraction against the global-route estimate on B2
@@ -379,7 +395,8 @@ Open after B2
 * The top's shift hold is +1.9 ps on the BIST status into the test port's synchronizer, where the
   ``clk`` registers' tree and the ``tck`` tree meet in shift. The routed shift stage repairs hold to
   5 ps, and the threshold-voltage stage times func only.
-* The view check fails, as above. The top's balance read the partitions' registers early by the
-  same few ps, which the flat timing includes.
+* The view check fails at the ``rst_n`` pins (SS) on the corrected views, as above. The top of B2
+  was balanced on the early views, so the flat timing above includes those few ps, and the top must
+  be built again on the corrected views.
 * The top's setup and shift hold are each one routing round from their aims. Release 1.1 is not run yet: it needs a clean
   ``make signoff`` from a clone with the locked limits beside it, early in a session.

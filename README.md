@@ -94,7 +94,7 @@ release: no `make signoff` has run from a clean clone of it yet.
 | Figure | release-1.0 | B2 | Aim for 1.1 |
 |---|---|---|---|
 | Top `clk` register arrival at SS, mean (clock latency check) | 688 ps | 446 ps | at most 500 ps: met |
-| Partition insertion delay at SS, max (view) | 376 ps | 248 ps | at most 280 ps: met |
+| Partition insertion delay at SS, max (view) | 376 ps | 248 ps in B2's views, 256 ps in the corrected views | at most 280 ps: met |
 | Hold cells, partition (all stages) | 4,030 | 356 | at most 2,000: met |
 | Hold cells, top (all stages) | 4,229 | 1,089 | at most 2,100: met |
 | Setup at SS, partition / top / flat | +85.3 / +30.9 / +30.9 ps | +70.6 / +22.0 / +22.0 ps | at least +25 ps: **top and flat miss by 3.0 ps** |
@@ -107,9 +107,13 @@ release: no `make signoff` has run from a clean clone of it yet.
 | IR drop, partition / top | 0.34% / 1.26% | 0.19% / 1.26% | 0.4% / 2.0% |
 
 The own checks on B2: flat timing, clock slew, clock latency, IR maps, SLVT share, scan shift through
-48 chains, flat BIST (21 runs) and both floorplan checks PASS. The view check **FAILS**: the
-partition's views give clock-to-output arrivals up to 9.3 ps earlier than flat timing (FF,
-`done_seq`), and input slacks up to 15.8 ps apart at `rst_n` (SS), against 5 ps allowed. The flat
+48 chains, flat BIST (21 runs) and both floorplan checks PASS. The view check **FAILS**. On B2's
+views it found the clock-to-output arrivals up to 9.3 ps earlier than flat timing (FF, `done_seq`),
+2,632 figures over the 5 ps allowed at each corner. The views' writer then took the delay of the
+partition's own pin wire out of every arc with the driving cell's (below); with that fixed at commit
+1de84c0 and the views written again from the same routed partition, every figure agrees within 3.3 ps
+but the `rst_n` pins' input hold slack at SS, 6.7 to 6.8 ps apart (4 figures, VIEW CHECK FAIL). The
+top was not built again on the corrected views. The flat
 timing check now counts the port budgets from the reference pins that the top's sign-off run
 applied, as the delivered constraints state, and fails on a negative port slack; on release-1.0's
 runs it reads the top's +30.9 / +1.8 ps exactly.
@@ -122,14 +126,14 @@ Open for release 1.1:
 - The top's hold in shift is +1.9 ps on `u_bist.status_fail[12]` to
   `u_tap.u_status_sync.stage1[14]`, where the `clk` and `tck` trees meet in shift; the routed
   shift stage repairs to 5 ps, and the threshold-voltage stage times func only.
-- The partition's views are early against flat timing by up to 9.3 ps (view check FAIL). The likely
-  cause is the change that B2 made at the `clk` pin: the root moved from beside the pin to the centre
-  of the feeds, so the pin now drives about 50 um of wire inside the partition. The views are
-  written with a BUFx12 driving cell on the pin, and the writer takes the delay from the pin to the
-  nearest load out of every arc as the driving cell's (`flow/dlu_walk/abstract.tcl`, section CLOCK
-  PORT DRIVE). On walk-signoff-5 at FF that delay reads 12.7 ps with the BUFx12 and 9.8 ps with an
-  ideal driver, so about 10 ps of it is the partition's own wire, which the views then leave out.
-  The top's balance read the partitions' registers early by as much.
+- The view check fails on the `rst_n` pins' input hold slack at SS, by 1.7 to 1.8 ps over its 5 ps.
+  B2's own views were early by up to 9.3 ps: B2 moved the partition's root from beside the `clk`
+  pin to the centre of the feeds, so the pin drives about 50 um of wire inside the partition, and
+  the views' writer took the delay from the pin to the nearest load out of every arc as the driving
+  cell's (12.7 ps at FF on walk-signoff-5, of which 9.8 ps remain with an ideal driver). The writer
+  now takes out only the driving cell's part (`flow/dlu_walk/abstract.tcl`, section CLOCK PORT
+  DRIVE). The top of B2 was balanced on the early views, so its figures above stand for those views;
+  the top must be built again on the corrected ones.
 - Release 1.1 itself: one `make signoff` from a clean clone with the locked limits beside it.
 
 ## RTL freeze
