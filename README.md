@@ -112,11 +112,12 @@ views it found the clock-to-output arrivals up to 9.3 ps earlier than flat timin
 2,632 figures over the 5 ps allowed at each corner. The views' writer then took the delay of the
 partition's own pin wire out of every arc with the driving cell's (below); with that fixed at commit
 1de84c0 and the views written again from the same routed partition, every figure agrees within 3.3 ps
-but the `rst_n` pins' input hold slack at SS, 6.7 to 6.8 ps apart (4 figures, VIEW CHECK FAIL). The
-top was not built again on the corrected views. The flat
-timing check now counts the port budgets from the reference pins that the top's sign-off run
-applied, as the delivered constraints state, and fails on a negative port slack; on release-1.0's
-runs it reads the top's +30.9 / +1.8 ps exactly.
+but the `rst_n` pins' input hold slack at SS, 6.6 to 6.8 ps apart (4 figures, VIEW CHECK FAIL). The
+top was not built again on the corrected views.
+
+The flat timing check now counts the port budgets from the reference pins that the top's sign-off
+run applied, as the delivered constraints state, and fails on a negative port slack; on
+release-1.0's runs it reads the top's +30.9 / +1.8 ps exactly.
 
 Open for release 1.1:
 
@@ -126,7 +127,7 @@ Open for release 1.1:
 - The top's hold in shift is +1.9 ps on `u_bist.status_fail[12]` to
   `u_tap.u_status_sync.stage1[14]`, where the `clk` and `tck` trees meet in shift; the routed
   shift stage repairs to 5 ps, and the threshold-voltage stage times func only.
-- The view check fails on the `rst_n` pins' input hold slack at SS, by 1.7 to 1.8 ps over its 5 ps.
+- The view check fails on the `rst_n` pins' input hold slack at SS, by 1.6 to 1.8 ps over its 5 ps.
   B2's own views were early by up to 9.3 ps: B2 moved the partition's root from beside the `clk`
   pin to the centre of the feeds, so the pin drives about 50 um of wire inside the partition, and
   the views' writer took the delay from the pin to the nearest load out of every arc as the driving
