@@ -328,10 +328,11 @@ timing view only, so every timing figure in the Liberty views and in these notes
    * - Liberty, partition
      - ``dlu_walk_SS.lib``, ``dlu_walk_TT.lib``, ``dlu_walk_FF.lib``
      - timing the top with the partitions as blocks
-     - mode ``func`` only. It assumes a ``BUFx12`` driving the clock pin and extrapolates beyond a
-       160 ps data transition. Each output has a second, early clock-to-output arc labelled with
-       ``sdf_cond`` "early", which other tools may warn about. It cannot hold the ``scan_in``
-       max_delay exception and has no power data
+     - mode ``func`` only. It assumes a ``BUFx12`` driving the clock pin. Each data input with checks
+       carries ``max_transition : 80`` ps at every corner, inside the check tables' 5 to 160 ps, so
+       the top's drivers of these pins are sized to it. Each output has a second, early
+       clock-to-output arc labelled with ``sdf_cond`` "early", which other tools may warn about. It
+       cannot hold the ``scan_in`` max_delay exception and has no power data
    * - netlist
      - ``dlu_top.v``, ``dlu_walk.v``
      - gate-level simulation and equivalence, after scan stitching and the final repair

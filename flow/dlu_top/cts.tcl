@@ -584,6 +584,43 @@ puts [format "tck tree: %d delay buffers, %.1f ps against %.1f ps for clk" $step
 source $::env(FLOW_SCRIPTS)/scan.tcl
 order_scan_chains scan_in scan_out 32
 
+# A stretch must not end on the first stage of a synchronizer, whose output would then also drive a
+# lockup latch or a scan port (the rule of the first stitching, scan_stitch.tcl). On build B3 the
+# order by leaf ended a tck stretch on u_tap_reset.stage1 ahead of a lockup latch, and signoff's
+# crossings check failed it. The stretch's last other flop moves to its end.
+proc first_stage {inst} {
+  regexp {(_sync|_reset)\.stage1(\\?\[|\$)} [$inst getName]
+}
+set moved 0
+for {set chain 32} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  foreach segment [scan_chain_segments scan_in scan_out $chain] {
+    lassign $segment head flops tail
+    if {![first_stage [lindex $flops end]]} {
+      continue
+    }
+    set index [expr {[llength $flops] - 1}]
+    while {$index >= 0 && [first_stage [lindex $flops $index]]} {
+      incr index -1
+    }
+    if {$index < 0} {
+      error "chain $chain: a stretch of [llength $flops] flops holds only synchronizer first stages"
+    }
+    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+    set previous $head
+    foreach inst $flops {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $previous
+    puts "chain $chain: [[lindex $flops end] getName] moved to the end of a stretch"
+    incr moved
+  }
+}
+puts "$moved stretches kept off a synchronizer's first stage"
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -60,14 +60,18 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-# The chains keep 5 ps of hold, as in the tree stage. The scan ports' budgets count from the mean
-# arrival of every register on tck, while a chain's first flop can be clocked up to 90 ps later, and the
-# ECO's new routes move these long paths by a few ps, so the port paths then keep 30 ps; the 10 ns
-# period leaves them room. The false path exists in this session only and keeps the register paths out
-# of the second pass. Hold repair may use the kit's delay cells, which the dont-use list bars with the
-# other xp cells.
+# The register paths keep 15 ps of hold: the functional ECO that follows routes every net again, and
+# the threshold-voltage stage swaps cells after it, and neither times shift. On build B2, with 5 ps
+# kept here, u_bist.status_fail[12] to u_tap.u_status_sync.stage1[14] read +1.9 ps at signoff's FF
+# corner; on build B3, with 10 ps, u_bist.status_fail[15] to u_tap.u_status_sync.stage1[17] read
+# +5.8 ps at FF and +1.4 ps at SS. The own aim is 5 ps at FF. The scan ports' budgets count from the
+# mean arrival of every register on tck, while a chain's first flop can be clocked up to 90 ps later,
+# and the ECO's new routes move these long paths by a few ps, so the port paths then keep 30 ps; the
+# 10 ns period leaves them room. The false path exists in this session only and keeps the register
+# paths out of the second pass. Hold repair may use the kit's delay cells, which the dont-use list
+# bars with the other xp cells.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 5 -setup_margin 20 -max_buffer_percent 10
+repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 10
 set_false_path -hold -from [all_registers]
 repair_timing -hold -hold_margin 30 -setup_margin 20 -max_buffer_percent 10
 report_worst_slack -min

@@ -313,6 +313,7 @@ proc rewrite_model {source target clock_port template axis transitions outputs c
         if {![dict exists $checks $pin hold] || ![dict exists $checks $pin setup]} {
           error "input $pin has checks in the model but none timed"
         }
+        lappend written "${pin_indent}max_transition : [format %.5f $::input_max_transition];"
         foreach {type check} {hold_rising hold setup_rising setup} {
           lappend written {*}[check_group $pin_indent $clock_port $type $check_template $check_axis \
             [dict get $checks $pin $check]]
@@ -367,6 +368,15 @@ proc write_block_view {library clock_port drive_cell transitions partial target 
   file delete $partial
   puts "timing view $target: [dict size $checks] inputs with checks, [expr {[dict size $outputs] - 1}] ports timed to outputs"
 }
+
+# INPUT TRANSITION LIMIT
+# Each data input with checks gets a max_transition, so that the top's repair keeps its drivers inside
+# the part of the check tables where the first cell's delay is nearly linear in the transition. The
+# top's data drivers give at most about 60 ps at SS, but the reset, one OAI21x1 that synthesis shares
+# between the four partitions, gave 109 ps (fall) and 211 ps (rise, beyond the table's 160 ps) on
+# build B2's top. There the hold arc of rst_n falls by 29 ps between 80 and 160 ps, and the
+# top read its hold 6.7 ps apart from flat timing. The limit holds at every corner.
+set ::input_max_transition 80.0
 
 # SESSION
 # One corner a session, so that each view gets its own corner's clock-to-output.
