@@ -487,11 +487,25 @@ The port budgets count from a reference register at the mean arrival, and the po
 only the root with it. The 5% derates on both clock paths below the root therefore narrow each port's
 window by about a tenth of the register latency below the root: about 30 ps at SS with the root at
 150 ps and the registers at 446 ps, against about 50 ps in release 1.0. The port registers are
-balanced with the others and carry no offset of their own, because an offset only trades setup
+balanced with the others and carry no offset from the tree, because an offset only trades setup
 against hold within the same window.
 
+Where a routed path into a register still misses the setup aim once its cells are of the fastest
+flavour, the top's last stage clocks that register later by flavour alone: its leaf buffer, and then
+the buffers above it while each clocks at most 200 registers and no gate, macro or partition, take
+the slower flavour of the same layout, one step at a time. A step stays only where every register
+below the buffer keeps 10 ps of hold at FF and 30 ps of setup on the paths it launches, or what it
+had, after slower flavours on its own hold paths, and never where a port reference register hangs
+below. In top-signoff-7's build this moved ``u_request.u_buffer.count[1]``'s leaf and the driver
+above it to RVT: the request port path into it went from +12.7 to +34.8 ps in the stage's own
+timing, the 23 registers of the leaf and the 99 others below the driver arrive later by about one
+and about one half of that, and the ``clk`` port skew stays at 31.3 ps at SS against 62.5 ps.
+
 Hold is repaired at FF to 10 ps at the partition's tree stage and to 5 ps at the top's, on the
-placement estimate, and to 10 ps at both levels on the global routes. On release 1.0's databases,
+placement estimate, and to 10 ps at both levels on the global routes. The top's routed shift stage
+keeps 15 ps on the register paths in shift, because the functional ECO and the threshold-voltage
+stage after it do not time shift: with 5 and 10 ps kept there, the worst shift path came out at
++1.9 and +5.8 ps at FF (builds B2 and B3). On release 1.0's databases,
 extraction moved the FF hold slack of the endpoints within 40 ps of the global-route estimate by
 -6.9 ps at the first percentile in the partition (-13.1 ps at worst) and by -14.5 ps at the top
 (-22.7 ps at worst), so that a 10 ps margin held 99.9% and 97.8% of them. The routed stages mend the
@@ -559,6 +573,12 @@ uncertainty, for a port buffer, a short wire and its own flop, which stands besi
 budgets add up to the period, so each level can meet its own share alone. At placement the partition
 used about 154 ps on its worst input and 226 ps on its worst output (placement estimate). Flat
 timing across the hierarchy checks the sum on the routed design in the next stage.
+
+The partition's timing views carry a ``max_transition`` of 80 ps on every data input with checks, at
+every corner. Their setup and hold tables are timed at transitions from 5 to 160 ps, and the first
+cell inside bends the hold arc above 80 ps: ``rst_n``'s falls by 29 ps from 80 to 160 ps. The
+top's drivers of partition inputs are therefore sized to 80 ps; the worst is 48 ps at SS
+(top-signoff-7's build, signoff's electrical check).
 
 ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` are plain nets at the partition boundary
 and never flopped, since a scan flop on them would shift chain data into them. ``test_mode`` is

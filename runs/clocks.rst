@@ -348,8 +348,136 @@ top-signoff-5, FF, endpoints within 40 ps in the estimate:
 
 The 10 ps margins held on the new trees as on the old ones.
 
+Builds B3 and B4
+----------------
+
+B3 and B4 change the top's flow and the partition's view writer only. The partition's layout is
+walk-signoff-5's (its flow did not change), and its views were written again from it.
+
+B3
+~~
+
+Three fixes, each for one finding on B2:
+
+* **The views' input transition.** The partition's views give each data input with checks a
+  ``max_transition`` of 80 ps at every corner (``flow/dlu_walk/abstract.tcl``, section INPUT
+  TRANSITION LIMIT). On B2 the reset into the partitions was one OAI21x1 that synthesis shares
+  between the four ``rst_n`` pins, at 109 ps (fall) and 211 ps (rise) at SS, beyond the check
+  tables' 160 ps. ``rst_n``'s hold arc falls by 29 ps between 80 and 160 ps of transition, and the
+  top read that pin's hold 6.7 ps apart from flat timing (the view check's only failure on the
+  corrected views). The top's repair now sizes every driver of a partition input to the limit.
+* **The routed shift stage's margin.** ``flow/dlu_top/eco_shift.tcl`` keeps 10 ps of hold on the
+  register paths instead of 5 ps, since the functional ECO and the threshold-voltage stage after it
+  took B2's worst shift path (``u_bist.status_fail[12]`` to ``u_tap.u_status_sync.stage1[14]``)
+  from 5 ps to +1.9 ps at FF.
+* **A later capture clock.** B2's worst setup path, ``req_valid`` to
+  ``u_request.u_buffer.count[1]`` (+22.0 ps), runs 170 um from the port on the die's south edge to
+  the request buffer through three repeaters, every cell already of the fastest flavour, into a
+  register on the ungated tree, whose group arrives about 20 ps before the mean at SS. The
+  threshold-voltage stage (``flow/dlu_top/eco_vt.tcl``, section LATER CAPTURE) now swaps the
+  capture register's leaf buffer to a slower flavour of the same layout where the path's cells
+  cannot close it, and keeps the swap only if every register on the leaf keeps 10 ps of hold and
+  30 ps of setup on the paths it launches (or what it had). A register on the leaf that falls below
+  the hold guard gets slower flavours on its own hold path first. Tried on B2's routed ECO
+  database, the leaf went to RVT and the endpoint from +22.1 to +32.4 ps, with two hold swaps
+  (``core_stage_n`` on the same leaf).
+
+``make top-final`` from synthesis on the new views, then ``signoff run signoff/dlu_top.toml -j 8
+--record`` (top-signoff-6):
+
+.. code-block:: text
+
+   FAIL  crossings    8 of 9 items passed, 65 s
+           fail reset/trst_n: trst_n to u_tap_reset.stage1: stage 1 of 2 (u_tap_reset.stage1) must feed one flip-flop of its own clock and nothing else, and feeds scan_lockup_tck, u_tap_reset.stage2
+   SIGNOFF FAIL dlu_top (not signed off): 28 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, faults, record
+
+The chain order by clock leaf, added in B2, had ended a ``tck`` stretch on the TAP reset
+synchronizer's first stage ahead of a lockup latch; B2's order had not. The first stitching keeps
+segments off a first stage, the reordering did not. The rest of top-signoff-6:
+
+* setup +23.4 ps at SS, ``req_valid`` to ``u_request.u_buffer.count[1]``: the path came out of
+  the ECO at +12.5 ps, and the leaf swap took it to +23.8 ps in the stage's own timing, short of
+  the stage's 30 ps aim with the leaf already RVT;
+* hold +8.0 ps at FF in func; in shift +5.8 ps at FF and +1.4 ps at SS on
+  ``u_bist.status_fail[15]`` to ``u_tap.u_status_sync.stage1[17]``, repaired to 10 ps in the routed
+  shift stage;
+* the view check on B3's views and the top run: PASS, every figure within 4.55 ps. The ``rst_n``
+  pins' input hold now agrees within 0.7 ps at SS (view 207.64 ps, flat 207.08 ps at
+  ``u_walk0/rst_n``); signoff's electrical check reads the worst partition input at 48.1 ps at SS
+  against the views' 80 ps;
+* 1,080 hold cells; power 91.37 mW.
+
+B4
+~~
+
+B3 with three more changes, all in the top's flow:
+
+* **Stretch ends.** After the chains are ordered by leaf, a stretch that ends on a synchronizer's
+  first stage takes its last other flop to its end (``flow/dlu_top/cts.tcl``, section SCAN ORDER),
+  the rule of the first stitching. In B4 it moved ``u_tap_reset.stage2`` to the end of chain 39's
+  ``tck`` stretch, so the first stage now feeds only its second.
+* **Later capture above the leaf.** With the leaf at RVT the stage goes on to the buffers above it,
+  while a buffer clocks at most 200 registers and no clock gate, macro or partition, with the same
+  guards on every register below it, and never where a port reference register hangs below.
+* **Shift margin.** The routed shift stage keeps 15 ps, since B3's 10 ps came out at +5.8 ps at FF.
+
+``make top-final`` from the tree stage, then ``signoff run signoff/dlu_top.toml -j 8 --record``
+(top-signoff-7): ``SIGNOFF PASS dlu_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+faults, record``, the lock check passing (9 locked files, 0 missing or changed).
+
+The threshold-voltage stage's log:
+
+.. code-block:: text
+
+   before: setup 6.0 ps, hold 0.5 ps
+     clkbuf_leaf_regs_18 BUFx12f_ASAP7_75t_L -> BUFx12f_ASAP7_75t_R (23 registers): u_request.u_buffer.count[1]$_SDFFE_PN0P_/D 12.7 -> 23.5 ps
+     clkbuf_regs_drive_0_2 BUFx16f_ASAP7_75t_L -> BUFx16f_ASAP7_75t_R (122 registers): u_request.u_buffer.count[1]$_SDFFE_PN0P_/D 23.5 -> 34.8 ps
+   later capture: 2 swaps
+   after: setup 30.4 ps, hold 8.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B2 (top-signoff-5)
+     - B4 (top-signoff-7)
+   * - Setup at SS (func)
+     - +22.0 ps, ``req_valid`` to ``u_request.u_buffer.count[1]``
+     - +30.0 ps, ``req_len[3]`` to ``u_request.u_buffer.slot[1].stored[5]``
+   * - Hold at FF, func / shift
+     - +5.6 / +1.9 ps
+     - +8.1 / +8.1 ps, ``u_directory_stage.stage1_key[7]`` to ``stage2_key[7]`` in both
+   * - Hold at SS, func / shift
+     - not recorded
+     - +12.4 / +12.4 ps
+   * - Hold cells: tree stage / global route / routed shift stage and ECO / total
+     - 801 / 215 / 73 / 1,089
+     - 733 / 224 / 494 / 1,451 (148.1 um2)
+   * - Port skew at SS, ``clk`` / clock-pin slew at TT
+     - 29 ps / 45.6 ps
+     - 31.3 ps / 46.7 ps
+   * - IR drop, VDD / VSS
+     - 1.26%
+     - 1.26% / 1.12%
+   * - Cell area / wire
+     - 2,996.7 um2 / 216,265 um
+     - 3,038.4 um2 / 216,219 um
+   * - Power with the four partitions / clock network's part (estimates)
+     - 91.35 / 1.96 mW
+     - 91.37 / 1.97 mW
+
+The 15 ps shift margin costs hold cells: the routed shift stage found 663 shift endpoints under
+15 ps, and the routed stages added 494 hold cells against 123 in B3 (1,080 in all), still under the
+2,100 aimed at (``make clock-analysis``, hold census by stage). The chains with the most hold cells
+are on the load and request ports' inputs (198 and 248 cells), whose input delay counts from the
+reference register, and between the directory stage and the scheduler's queue. The clock network's
+power is the sum over the 631 clock buffers and gates in signoff's power run.
+
 Against the aims
-~~~~~~~~~~~~~~~~
+----------------
+
+The partition's figures are walk-signoff-5's (B2, unchanged since), the top's and flat timing's
+top-signoff-7's (B4) and the own checks on both.
 
 .. list-table::
    :header-rows: 1
@@ -357,46 +485,75 @@ Against the aims
    * - Figure
      - release-1.0
      - B2
+     - B4
      - Aim for 1.1
-   * - Top ``clk`` register arrival at SS, mean
+   * - Top ``clk`` register arrival at SS, mean (clock latency check)
      - 688 ps
      - 446 ps
+     - 452 ps (max 495 ps)
      - at most 500 ps: met
    * - Partition insertion delay at SS, max
      - 376 ps
      - 248 ps
+     - 256 ps (views written again with the corrected drive)
      - at most 280 ps: met
    * - Hold cells, partition
      - 4,030
+     - 356
      - 356
      - at most 2,000: met
    * - Hold cells, top
      - 4,229
      - 1,089
+     - 1,451
      - at most 2,100: met
    * - Setup at SS, partition / top / flat
      - +85.3 / +30.9 / +30.9 ps
      - +70.6 / +22.0 / +22.0 ps
-     - at least +25 ps: the top misses by 3.0 ps
-   * - Hold at FF, partition / top / flat
+     - +70.6 / +30.0 / +30.0 ps
+     - at least +25 ps: met
+   * - Hold at FF, partition / top / flat, func and shift
      - +11.9 / +1.8 / +1.8 ps
-     - +6.5 / +1.9 (shift) / +1.9 ps (shift); +5.6 ps in func
-     - at least +5 ps: missed in shift by 3.1 ps
-   * - Power, partition / top with its partitions
+     - +6.5 / +1.9 / +1.9 ps
+     - +6.5 / +8.1 / +6.5 ps
+     - at least +5 ps: met
+   * - Power, partition / top with its partitions (estimates)
      - 19.58 / 92.56 mW
      - 19.47 / 91.35 mW
-     - lower: met; the clock network's part from 1.06 to 0.98 and from 2.66 to 1.96 mW
+     - 19.47 / 91.37 mW
+     - lower: met
+   * - Clock network's power, partition / top
+     - 1.06 / 2.66 mW
+     - 0.98 / 1.96 mW
+     - 0.98 / 1.97 mW
+     - 
 
-Open after B2
-~~~~~~~~~~~~~
+The own checks on walk-signoff-5 and top-signoff-7 (``make -k -j 3`` of the layout checks and
+``make -k -j 5`` of the run checks, after ``make views``) each PASS: flat timing, clock slew, clock
+latency, IR maps, SLVT share (8.8% / 4.7% / 8.2%), scan shift through 48 chains, flat BIST (21
+runs), both floorplan checks, and the views against flat timing, whose largest difference is
+4.75 ps (``u_walk2/cmd_key[0]``, input hold at SS; section Open after B4).
 
-* The top's setup is +22.0 ps on ``req_valid`` to the request buffer's count, a path whose cells
-  the threshold-voltage stage had already made SLVT. The request port's window stays the narrowest.
-* The top's shift hold is +1.9 ps on the BIST status into the test port's synchronizer, where the
-  ``clk`` registers' tree and the ``tck`` tree meet in shift. The routed shift stage repairs hold to
-  5 ps, and the threshold-voltage stage times func only.
-* The view check fails at the ``rst_n`` pins (SS) on the corrected views, as above. The top of B2
-  was balanced on the early views, so the flat timing above includes those few ps, and the top must
-  be built again on the corrected views.
-* The top's setup and shift hold are each one routing round from their aims. Release 1.1 is not run yet: it needs a clean
-  ``make signoff`` from a clone with the locked limits beside it, early in a session.
+Flat timing's worst hold, +6.5 ps at FF in both modes, is the partition's own (``u_walk1`` from
+``command_key[83]`` to an intake slot), as in walk-signoff-5.
+
+Open after B4
+-------------
+
+* Release 1.1 has not run: one ``make signoff`` from a clean clone of the release commit with the
+  locked limits beside it, started early in a session. ``runs/signoff.csv`` holds walk-signoff-5's
+  and top-signoff-7's figures for its record check.
+* The top's hold cells rose from 1,089 (B2) to 1,451, 371 of them for the routed shift stage's
+  15 ps (against 10 ps in B3). A shift-mode pass in the threshold-voltage stage could serve the
+  same paths without cells; it was not tried.
+* The flat session leaves out the partition's own wire on a net that the top drives into a
+  partition: OpenSTA times the top's driver with the top's parasitics only, so the partition's part
+  of the net (0.19 fF on ``rst_n``, about 0.3 fF on ``cmd_key[0]``) is missing from its load. A
+  weak driver then reads a few ps faster flat than with the view, whose pin capacitance holds that
+  wire: on B3, ``u_walk2/cmd_key[0]``'s INVx1 (RVT) drove 0.9 fF flat and 1.2 fF with the view,
+  32.1 against 36.1 ps at SS, and the view check's largest difference was that pin's input hold,
+  4.55 ps against the 5 ps allowed (4.75 ps on B4). The views' 80 ps input limit bounds how weak such a driver can
+  be; the flat session is not corrected for it.
+* The partition's chain order by clock leaf has no guard against a stretch ending on a
+  synchronizer's first stage, as the top's now has. walk-signoff-5's layout passes signoff's
+  crossings check, and the partition's flow did not change in this release.

@@ -296,3 +296,25 @@ a typical-only timing view, so every slack here is an estimate.
      - 0
      - 17,403 cells, 1,089 hold cells, clk registers at 446 ps mean at SS, IR 1.26%; SIGNOFF PASS, lock PASS
      - clocks.rst
+   * - top-signoff-6
+     - 4930d9c less the stretch-end rule, the later capture above the leaf and the 15 ps shift margin
+     - dlu_top
+     - build B3 from synthesis on the partition views with the 80 ps input limit, full sign-off
+     - +23.4
+     - 0
+     - +8.0 (func), +5.8 (shift; +1.4 at SS)
+     - 0
+     - 0
+     - 1,080 hold cells; view check PASS within 4.55 ps (rst_n within 0.7 ps); SIGNOFF FAIL on crossings (u_tap_reset.stage1 ahead of a lockup latch)
+     - clocks.rst
+   * - top-signoff-7
+     - 4930d9c
+     - dlu_top
+     - build B4 from the tree stage, full sign-off with --record
+     - +30.0
+     - 0
+     - +8.1 (func and shift)
+     - 0
+     - 0
+     - 17,839 cells, 1,451 hold cells, clk registers at 452 ps mean at SS, IR 1.26%, 91.37 mW; every own check PASS (view check within 4.75 ps); SIGNOFF PASS, lock PASS
+     - clocks.rst

@@ -84,58 +84,54 @@ each clock gate at the centre of its registers on leaves of at most 24, ungated 
 root of their own, gate feeds by place, every clock buffer on a supply strap, the top's trunks and
 partition branches in two BUFx16f stages, and the top's scan chains ordered by clock leaf. Hold
 repair may use the kit's delay cells at both levels, and the partition's global-route margin is
-10 ps, measured against what extraction moved on release-1.0's databases.
+10 ps, measured against what extraction moved on release-1.0's databases. On top of that (builds B3
+and B4): the partition's views limit each data input's transition to 80 ps, the top's last stage
+clocks a register later by flavour alone where a routed path into it cannot close with its cells,
+the top's routed shift stage keeps 15 ps of hold, and the top's chain order keeps a stretch off a
+synchronizer's first stage.
 
-Build B2 of the flow at commit 2b6477f was signed off at both levels, `signoff run ... --record`
-with SIGNOFF PASS at `dlu_walk` (walk-signoff-5, 28 checks) and at `dlu_top` (top-signoff-5,
-29 checks, the lock check passing). Every own check passed but the view check. B2 is not a
-release: no `make signoff` has run from a clean clone of it yet.
+The candidate is build B4: the partition of walk-signoff-5 (build B2, `signoff run
+signoff/dlu_walk.toml -j 7 --record`, SIGNOFF PASS, 28 checks) and the top of top-signoff-7
+(`signoff run signoff/dlu_top.toml -j 8 --record`, SIGNOFF PASS, 29 checks, the lock check
+passing), both recorded in runs/signoff.csv. Every own check passed on them (runs/checks.rst). It is
+not a release: no `make signoff` has run from a clean clone of it yet.
 
-| Figure | release-1.0 | B2 | Aim for 1.1 |
+| Figure | release-1.0 | B4 | Aim for 1.1 |
 |---|---|---|---|
-| Top `clk` register arrival at SS, mean (clock latency check) | 688 ps | 446 ps | at most 500 ps: met |
-| Partition insertion delay at SS, max (view) | 376 ps | 248 ps in B2's views, 256 ps in the corrected views | at most 280 ps: met |
+| Top `clk` register arrival at SS, mean (clock latency check) | 688 ps | 452 ps (max 495 ps) | at most 500 ps: met |
+| Partition insertion delay at SS, max (view) | 376 ps | 256 ps | at most 280 ps: met |
 | Hold cells, partition (all stages) | 4,030 | 356 | at most 2,000: met |
-| Hold cells, top (all stages) | 4,229 | 1,089 | at most 2,100: met |
-| Setup at SS, partition / top / flat | +85.3 / +30.9 / +30.9 ps | +70.6 / +22.0 / +22.0 ps | at least +25 ps: **top and flat miss by 3.0 ps** |
-| Hold at FF, partition / top / flat | +11.9 / +1.8 / +1.8 ps | +6.5 / +1.9 / +1.9 ps (shift); +5.6 ps in func | at least +5 ps: **top and flat miss by 3.1 ps in shift** |
-| Power, partition / top with its partitions (estimates) | 19.58 / 92.56 mW | 19.47 / 91.35 mW | lower: met |
-| Clock network's power, partition / top | 1.06 / 2.66 mW | 0.98 / 1.96 mW | |
-| Placed cells, partition / top | 29,892 / 21,186 | 25,899 / 17,403 | |
+| Hold cells, top (all stages) | 4,229 | 1,451 | at most 2,100: met |
+| Setup at SS, partition / top / flat | +85.3 / +30.9 / +30.9 ps | +70.6 / +30.0 / +30.0 ps | at least +25 ps: met |
+| Hold at FF, partition / top / flat, func and shift | +11.9 / +1.8 / +1.8 ps | +6.5 / +8.1 / +6.5 ps | at least +5 ps: met |
+| Power, partition / top with its partitions (estimates) | 19.58 / 92.56 mW | 19.47 / 91.37 mW | lower: met |
+| Clock network's power, partition / top | 1.06 / 2.66 mW | 0.98 / 1.97 mW | |
+| Placed cells, partition / top | 29,892 / 21,186 | 25,899 / 17,839 | |
 | Clock skew / port skew / clock-pin slew, partition | 82 / 32 / 45.6 ps | 45 / 13 / 34.2 ps | slew at most 60, port skew at most 62.5 |
-| Clock skew / port skew / clock-pin slew, top | 154 / 29 / 35.1 ps | 121 / 29 / 45.6 ps | slew at most 60, port skew at most 62.5 |
+| Port skew / clock-pin slew, top | 29 / 35.1 ps | 31.3 / 46.7 ps | slew at most 60, port skew at most 62.5 |
 | IR drop, partition / top | 0.34% / 1.26% | 0.19% / 1.26% | 0.4% / 2.0% |
 
-The own checks on B2: flat timing, clock slew, clock latency, IR maps, SLVT share, scan shift through
-48 chains, flat BIST (21 runs) and both floorplan checks PASS. The view check **FAILS**. On B2's
-views it found the clock-to-output arrivals up to 9.3 ps earlier than flat timing (FF, `done_seq`),
-2,632 figures over the 5 ps allowed at each corner. The views' writer then took the delay of the
-partition's own pin wire out of every arc with the driving cell's (below); with that fixed at commit
-1de84c0 and the views written again from the same routed partition, every figure agrees within 3.3 ps
-but the `rst_n` pins' input hold slack at SS, 6.6 to 6.8 ps apart (4 figures, VIEW CHECK FAIL). The
-top was not built again on the corrected views.
+The own checks on B4: flat timing (setup +30.0 ps at SS, hold +6.5 ps at FF, the port paths counted
+from the top run's reference pins), clock slew, clock latency, IR maps, SLVT share (8.8% partition,
+4.7% top, 8.2% flat), scan shift through 48 chains, flat BIST (21 runs), the views against flat
+timing and both floorplan checks, each PASS.
 
-The flat timing check now counts the port budgets from the reference pins that the top's sign-off
-run applied, as the delivered constraints state, and fails on a negative port slack; on
-release-1.0's runs it reads the top's +30.9 / +1.8 ps exactly.
+Build B3, which had the views' limit, the later capture at the leaf only and a 10 ps shift margin,
+failed signoff's crossings check at the top: the chain order by clock leaf had ended a `tck` stretch on the TAP reset
+synchronizer's first stage ahead of a lockup latch. B4 keeps stretches off first stages, clocks the
+request buffer's count registers later through their leaf and its driver, and keeps 15 ps in the
+routed shift stage (runs/clocks.rst, section Builds B3 and B4).
 
 Open for release 1.1:
 
-- The top's setup is +22.0 ps on `req_valid` to `u_request.u_buffer.count[1]`, whose cells are
-  already SLVT; the request port's window, set by the derates on the clock paths below the root, is
-  still the narrowest.
-- The top's hold in shift is +1.9 ps on `u_bist.status_fail[12]` to
-  `u_tap.u_status_sync.stage1[14]`, where the `clk` and `tck` trees meet in shift; the routed
-  shift stage repairs to 5 ps, and the threshold-voltage stage times func only.
-- The view check fails on the `rst_n` pins' input hold slack at SS, by 1.6 to 1.8 ps over its 5 ps.
-  B2's own views were early by up to 9.3 ps: B2 moved the partition's root from beside the `clk`
-  pin to the centre of the feeds, so the pin drives about 50 um of wire inside the partition, and
-  the views' writer took the delay from the pin to the nearest load out of every arc as the driving
-  cell's (12.7 ps at FF on walk-signoff-5, of which 9.8 ps remain with an ideal driver). The writer
-  now takes out only the driving cell's part (`flow/dlu_walk/abstract.tcl`, section CLOCK PORT
-  DRIVE). The top of B2 was balanced on the early views, so its figures above stand for those views;
-  the top must be built again on the corrected ones.
-- Release 1.1 itself: one `make signoff` from a clean clone with the locked limits beside it.
+- Release 1.1 itself: one `make signoff` from a clean clone of the candidate's commit with the
+  locked limits beside it, started early in a session.
+- The flat session times a top driver of a partition input without the partition's part of the net
+  (0.2 to 0.3 fF), so a weak driver reads a few ps faster flat than with the view. The view check's
+  largest difference on B4 is 4.75 ps against its 5 ps, on `u_walk2/cmd_key[0]`'s input hold at SS.
+- The top's hold cells rose from 1,089 (B2) to 1,451, 371 of them for the routed shift stage's
+  15 ps of margin; a shift-mode pass in the threshold-voltage stage could serve those paths without
+  cells, and was not tried.
 
 ## RTL freeze
 
@@ -152,8 +148,9 @@ partition's RTL is unchanged.
 
 ## What is closed and what is open
 
-This section describes release 1.0. The release 1.1 work, its figures from build B2 and what is
-open for it are in the section above.
+This section describes release 1.0. The release 1.1 work, its figures from build B4 (commit
+4930d9c; walk-signoff-5 and top-signoff-7) and what is open for it are in the section above: on B4
+every aim of release 1.1 is met, and the release run itself is open.
 
 Closed (runs/closure.rst):
 
