@@ -498,8 +498,9 @@ below the buffer keeps 10 ps of hold at FF and 30 ps of setup on the paths it la
 had, after slower flavours on its own hold paths, and never where a port reference register hangs
 below. In top-signoff-7's build this moved ``u_request.u_buffer.count[1]``'s leaf and the driver
 above it to RVT: the request port path into it went from +12.7 to +34.8 ps in the stage's own
-timing, the 23 registers of the leaf and the 99 others below the driver arrive later by about one
-and about one half of that, and the ``clk`` port skew stays at 31.3 ps at SS against 62.5 ps.
+timing (+10.8 ps at the leaf's step, +11.3 ps at the driver's), so the 23 registers of the leaf
+arrive about 22 ps later at SS and the 99 others below the driver about 11 ps later. The ``clk``
+port skew stays at 31.3 ps at SS against 62.5 ps.
 
 Hold is repaired at FF to 10 ps at the partition's tree stage and to 5 ps at the top's, on the
 placement estimate, and to 10 ps at both levels on the global routes. The top's routed shift stage

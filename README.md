@@ -93,7 +93,7 @@ synchronizer's first stage.
 The candidate is build B4: the partition of walk-signoff-5 (build B2, `signoff run
 signoff/dlu_walk.toml -j 7 --record`, SIGNOFF PASS, 28 checks) and the top of top-signoff-7
 (`signoff run signoff/dlu_top.toml -j 8 --record`, SIGNOFF PASS, 29 checks, the lock check
-passing), both recorded in runs/signoff.csv. Every own check passed on them (runs/checks.rst). It is
+passing), both recorded in runs/signoff.csv. Every own check passed on them (runs/clocks.rst). It is
 not a release: no `make signoff` has run from a clean clone of it yet.
 
 | Figure | release-1.0 | B4 | Aim for 1.1 |
