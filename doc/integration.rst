@@ -9,7 +9,7 @@ budgets in the specification.
 Outline and pins
 ----------------
 
-The die is 267.678 x 349.110 um in the final databases of top-signoff-2 to release-1.0. Every
+The die is 267.678 x 349.110 um in the final databases of top-signoff-2 to release-1.1. Every
 signal pin stands on the north or south edge, within the width of the spine between the partition
 columns, and is drawn on M5. Signals are routed up to M7 (M6 inside the partitions). M8 and M9 over
 the whole block carry the supplies only, and the chip must not route signals there.
@@ -61,7 +61,7 @@ the whole block carry the supplies only, and the chip must not route signals the
 
 The sides are set by ``flow/dlu_top/pins.tcl`` and the counts are read from the DEF of that database
 (336 pins on the south edge between x = 112.4 and 152.0 um, 198 on the north edge between x = 112.4
-and 155.2 um). The exact positions are in the delivered LEF. The database of release-1.0 keeps the sides, layer
+and 155.2 um). The exact positions are in the delivered LEF. The databases of release-1.0 and release-1.1 keep the sides, layer
 and counts; positions must always be taken from the delivered LEF.
 
 Power
@@ -84,8 +84,8 @@ places the block so that every pad falls on a bump of its own net.
 The block's static IR budget (the specification, section IR drop budget) counts from the bumps. The
 drop outside the block, up to the bumps, is the chip's.
 
-The static drop in release-1.0, at 0.7 V (TT) with the activity of the workload run (92.56 mW for the
-top with its partitions, 19.58 mW for one partition), from ``scripts/ir_map.py`` (``make ir-map``).
+The static drop in release-1.1, at 0.7 V (TT) with the activity of the workload run (91.37 mW for the
+top with its partitions, 19.47 mW for one partition), from ``scripts/ir_map.py`` (``make ir-map``).
 Drops at 1.25 times peak are the peak drops times 1.25, since the grid is resistive. The pictures are
 ``doc/images/ir_{top,walk,sum}_{VDD,VSS}_{peak,x1p25}.png``. All figures are estimates, since the
 macros' power is what their typical-only views and ``power.macro_mw`` give.
@@ -100,24 +100,26 @@ macros' power is what their typical-only views and ``power.macro_mw`` give.
      - VSS, 1.25 x peak
      - Worst point
    * - ``dlu_top`` from the bumps (limit 2.0% at peak)
-     - 8.85 mV, 1.26%
-     - 11.06 mV, 1.58%
-     - 7.89 mV, 1.13%
-     - 9.87 mV, 1.41%
+     - 8.82 mV, 1.26%
+     - 11.02 mV, 1.57%
+     - 7.87 mV, 1.12%
+     - 9.83 mV, 1.40%
      - ``u_rob_ram.u_macro`` at (133.8, 256.6) um, both rails
    * - ``dlu_walk`` from its own pins (limit 0.4% at peak, 1.5% at 1.25 x peak)
-     - 2.39 mV, 0.34%
-     - 2.99 mV, 0.43%
-     - 2.35 mV, 0.34%
-     - 2.94 mV, 0.42%
-     - VDD ``clock_delay_106`` at (19.2, 157.9) um, VSS ``clkbuf_2_2_0_clk_regs`` at (95.2, 81.5) um, in
-       the partition's own frame
+     - 0.97 mV, 0.14%
+     - 1.21 mV, 0.17%
+     - 1.35 mV, 0.19%
+     - 1.69 mV, 0.24%
+     - ``clkbuf_root`` at (77.0, 76.4) um (VDD) and (77.0, 76.1) um (VSS), in the partition's own
+       frame
    * - Both levels added (limit 3.0% at 1.25 x peak)
-     - 8.85 mV, 1.26%
-     - 11.06 mV, 1.58%
-     - 8.65 mV, 1.24%
-     - 10.81 mV, 1.54%
-     - VDD at ``u_rob_ram.u_macro``; VSS in ``u_walk1`` at ``clkbuf_2_2_0_clk_regs``, (172.5, 260.9) um
+     - 8.82 mV, 1.26%
+     - 11.02 mV, 1.57%
+     - 7.87 mV, 1.12%
+     - 9.83 mV, 1.40%
+     - ``u_rob_ram.u_macro``, both rails; the worst partition is ``u_walk0`` on VDD (7.55 mV at its
+       pins and 1.21 mV inside at 1.25 x peak, 1.25%) and ``u_walk1`` on VSS (7.82 and 1.69 mV,
+       1.36%)
 
 Clocks
 ------
@@ -137,7 +139,7 @@ The block's own insertion delay, from each clock pin to its registers, is in the
 at each corner (``dlu_top_SS.lib``, ``dlu_top_TT.lib`` and ``dlu_top_FF.lib`` in ``build/views``).
 It is the pair of arcs with ``timing_type`` ``min_clock_tree_path`` and ``max_clock_tree_path`` on
 the pins ``clk``, ``aclk`` and ``tck``. The chip's tree must balance its own clock sinks against these
-figures. The views are written by ``make views`` from the final database (release-1.0), and their
+figures. The views are written by ``make views`` from the final database (release-1.1), and their
 figures are read from the files and not repeated here.
 
 Port budgets
@@ -283,8 +285,8 @@ The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``.
 These lengths come from ``scripts/scan_shift.py`` on the final netlists of walk-signoff-2 and
 top-signoff-2 (the run record Own checks seen failing, section Checks of the routed levels), where all
 48 chains shifted, the partition's 8 alone and the top's 40. On the netlists of
-walk-signoff-4 and top-signoff-3, and again in release-1.0, all 48 chains shifted with the same
-lengths. The netlist
+walk-signoff-4 and top-signoff-3, and again in release-1.0 and release-1.1, all 48 chains shifted
+with the same lengths. The netlist
 gives each chain's order and polarity, which the tree stage sets anew on every build.
 
 * For scan, ``test_mode`` is 1. ``scan_en`` = 1 shifts and ``scan_en`` = 0 captures, both on
@@ -352,13 +354,15 @@ timing view only, so every timing figure in the Liberty views and in these notes
      - static drop of the top from the bumps, of the partition from its own pins, and of both added,
        at peak power and at 1.25 times peak
      - written by ``scripts/ir_map.py`` from the two sign-off runs (``make ir-pictures``), not by
-       ``make views``. The pictures in the repository come from release-1.0's two sign-off runs. The
+       ``make views``. The pictures in the repository come from release-1.1's two sign-off runs. The
        summed map adds the top's single voltage at each partition to the partition's worst drop
 
 The partition's views are checked against flat timing by ``scripts/view_check.tcl`` (``make
-view-check``), pin by pin at SS, TT and FF, with a tolerance of 5 ps. In release-1.0 every pin agreed within
-3.7 ps (the input slacks at ``rst_n``, 3.66 ps at SS; every other pin within 0.8 ps), where the
-previous views differed by up to 20.5 ps.
+view-check``), pin by pin at SS, TT and FF, with a tolerance of 5 ps. In release-1.1 every pin agreed within
+4.75 ps (the input hold slack at ``u_walk2/cmd_key[0]`` at SS; every output within 3.5 ps). Each view
+is written in a session of its own corner, and limits each data input's transition to 80 ps, which
+the top's drivers of the partition inputs meet; in release-1.1 the worst of them reads 48.1 ps at SS
+(``u_walk2/cmd_key[0]``, signoff's electrical check).
 
 Known weaknesses
 ----------------
@@ -366,15 +370,16 @@ Known weaknesses
 These are the points that remain open or thin in the builds named in the README, section What is
 closed and what is open.
 
-* Both levels are signed off (release-1.0). The top's hold at FF is +1.8 ps on one request port
-  input path (``req_key[10]`` to ``u_request.u_buffer.slot[0].stored[33]``), short of the block's
-  own +5 ps aim; its setup at SS is +30.9 ps. These paths are the top's narrowest both ways: the
-  port budgets count from the reference register's clock arrival and the capture registers share no
-  clock path with it, so the 5% derates on about 660 ps of clock path narrow the window. A chip that
-  delivers the request port's inputs with less hold margin than the specification's budget takes it
-  from these 1.8 ps.
-* The partition's insertion delay at SS is 213 to 376 ps in its view, and the top's tree follows
-  it, so the top's port paths carry the on-chip variation of about 660 ps of clock path.
+* Both levels are signed off (release-1.1). The top's worst setup path is a request port input,
+  +30.0 ps at SS (``req_len[3]`` to ``u_request.u_buffer.slot[1].stored[5]``); its worst hold is
+  +8.1 ps at FF on its own ``u_directory_stage.stage1_key[7]`` to ``stage2_key[7]``. The port
+  budgets count from the reference register's clock arrival, and the capture registers share only
+  part of its clock path, so the 5% derates on the rest narrow the port window. A chip that delivers the request port's inputs with less margin
+  than the specification's budget takes it from these figures.
+* The partition's insertion delay at SS is 136 to 256 ps in its view (213 to 376 ps in release-1.0),
+  and the top balances its registers to the partitions' registers.
+* Flat timing leaves out the partition's part of a net that the top drives into a partition, so a
+  weak driver reads a few ps faster flat than with the view (4.75 ps at ``u_walk2/cmd_key[0]``).
 * Signoff's ir check at the top takes each partition's power from the partition's own sign-off
   run. Without that run's report it counted the partitions at 0 mW without a warning.
 * Every timing and power figure that touches the macros is an estimate, because their views are

@@ -540,9 +540,10 @@ Flat timing's worst hold, +6.5 ps at FF in both modes, is the partition's own (`
 Open after B4
 -------------
 
-* Release 1.1 has not run: one ``make signoff`` from a clean clone of the release commit with the
-  locked limits beside it, started early in a session. ``runs/signoff.csv`` holds walk-signoff-5's
-  and top-signoff-7's figures for its record check.
+* Release 1.1 has run since (release-1.1, runs/release.rst): one ``make signoff`` from a clean
+  clone of commit 93fd197 beside the locked limits rebuilt B2's partition and B4's top to the
+  figures of walk-signoff-5 and top-signoff-7, with SIGNOFF PASS and the lock check passing at both
+  levels and every own check passing.
 * The top's hold cells rose from 1,089 (B2) to 1,451, 371 of them for the routed shift stage's
   15 ps (against 10 ps in B3). A shift-mode pass in the threshold-voltage stage could serve the
   same paths without cells; it was not tried.

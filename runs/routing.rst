@@ -7,6 +7,8 @@ Partition
 .. image:: ../doc/images/dlu_walk_routed.png
    :alt: routed partition dlu_walk
 
+The picture is release-1.1's routed partition (``make walk-picture``); the section below records the
+earlier runs up to walk-signoff-2.
 
 The partition was taken from placement to GDS by the stages in ``flow/dlu_walk.mk`` on eight
 threads. Timing in the table is from the flow's own reports, in ps, with both corners loaded and

@@ -318,3 +318,14 @@ a typical-only timing view, so every slack here is an estimate.
      - 0
      - 17,839 cells, 1,451 hold cells, clk registers at 452 ps mean at SS, IR 1.26%, 91.37 mW; every own check PASS (view check within 4.75 ps); SIGNOFF PASS, lock PASS
      - clocks.rst
+   * - release-1.1
+     - 93fd197
+     - both
+     - ``make signoff`` from a clean clone beside the locked limits: both levels to GDS, both sign-off runs, views, own checks
+     - +70.6 / +30.0
+     - 0
+     - +6.5 / +8.1
+     - 0
+     - 0
+     - every figure of walk-signoff-5 and top-signoff-7 rebuilt (record check at both levels); SIGNOFF PASS at dlu_walk (29 checks) and dlu_top (30), lock PASS at both; all ten own checks pass; 3 h 37 min
+     - release.rst
