@@ -50,7 +50,7 @@ beyond the specification's limits.
 | Routing, DRC, LVS | signals up to M6 in the partition and M7 at the top; no DRC or LVS error | partition 250,245 um, top 218,774 um; no router marker, drc finds nothing beyond the stock classes, lvs passes at both levels | partition 241,725 um, top 216,219 um; the same |
 | Partition outline | 3:2 rectangle at 54 +- 2%, 18,000 to 19,600 um2 | 111.348 x 167.400 um (18,640 um2), 55.6% of the core | the same outline, 53.9% of the core |
 | Top outline | 89,000 to 99,000 um2 | 267.678 x 349.110 um, 93,449 um2 | the same |
-| Own checks | each passes | all pass: SLVT 7.6% partition, 5.5% top, 7.3% flat; clock slew at most 55.5 ps; views within 3.7 ps of flat timing; scan shift, flat BIST (21 runs), IR maps, clock latency table, both floorplan checks | all pass: SLVT 8.8% partition, 4.7% top, 8.2% flat; clock slew at most 52.6 ps; views within «V» ps of flat timing; scan shift, flat BIST (21 runs), IR maps, clock latency table, both floorplan checks |
+| Own checks | each passes | all pass: SLVT 7.6% partition, 5.5% top, 7.3% flat; clock slew at most 55.5 ps; views within 3.7 ps of flat timing; scan shift, flat BIST (21 runs), IR maps, clock latency table, both floorplan checks | all pass: SLVT 8.8% partition, 4.7% top, 8.2% flat; clock slew at most 52.6 ps; views within 4.75 ps of flat timing; scan shift, flat BIST (21 runs), IR maps, clock latency table, both floorplan checks |
 | Bench | self-checking, twelve runs, under 40 s together | 17 of 17 items at the top, 15 of 15 at the partition | the same (locked bench) |
 | Gate-level simulation | every run on the synthesis and final netlists | 24 of 24 at each level | 24 of 24 at each level |
 | Mutants | 26 of 30 overall, 14 of 20 in control | partition 29 of 30 and 20 of 20; top 29 of 30 and 19 of 20 | the same |
