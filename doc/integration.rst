@@ -166,7 +166,7 @@ specification, section Resets, also gives.
      - Minimum length
      - Clears
    * - ``rst_n``
-     - 8 ``clk`` cycles
+     - 8 ``clk`` cycles, with ``aclk`` running
      - every register clocked by ``clk``, ``DICT_SIZE`` included, but not the macro contents
    * - ``aresetn``
      - 4 ``aclk`` cycles
@@ -181,7 +181,8 @@ reverse.
 ``rst_n`` may fall at any time relative to ``clk``. The block closes its cluster, load and AXI4-Lite
 ports from its own synchronized reset before its core enters reset, and opens them only after the
 core has left it, so none of their outputs changes with the pin and the chip needs no timing on
-``rst_n`` beyond its minimum length. The last transfer of each port is taken before the core's
+``rst_n`` beyond its minimum length; ``aclk`` must run while ``rst_n`` is low, because the core takes
+its reset through an ``aclk`` flop. The last transfer of each port is taken before the core's
 reset starts. A result taken by then has been delivered, and every request still unanswered gives
 no result. The specification, section Resets, gives the edges and what becomes of each transfer in
 flight.

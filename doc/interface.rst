@@ -308,7 +308,8 @@ The request, result and load ports follow the usual valid/ready rules:
 * A transfer takes place at a rising ``clk`` edge where valid and ready are both high.
 * Once valid is high, valid and its payload stay unchanged until the transfer. Valid never waits for
   ready.
-* Ready may rise and fall without a transfer. The block never waits for valid before raising ready.
+* Ready may rise and fall without a transfer. ``req_ready`` never waits for ``req_valid``;
+  ``ld_ready`` rises only for a pending load (section Loads).
 * ``req_ready``, ``ld_ready`` and ``res_valid`` come straight from flops, which the port reset
   clears. A transfer can still be taken at the port close, and the three are low at every later
   edge up to and including the end of the core reset. They never change with the ``rst_n`` pin
@@ -317,8 +318,10 @@ The request, result and load ports follow the usual valid/ready rules:
 The AXI4-Lite slave follows AXI4-Lite, with these properties:
 
 * It takes AW and W in either order, and holds one write and one read outstanding at a time.
-* A write reaches its register in the ``clk`` cycle after the slave holds both AW and W, and
-  ``s_axi_bvalid`` follows. A write answered OKAY was performed.
+* A write reaches its register in the ``clk`` cycle after the slave holds both AW and W.
+  ``s_axi_bvalid`` rises at the ``aclk`` edge after the one that takes the last of AW and W, and
+  ``s_axi_rvalid`` at the ``aclk`` edge after the one that takes AR. A write answered OKAY was
+  performed.
 * A read returns the register's value from the ``clk`` cycle before ``s_axi_rvalid``.
 * ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while the raw ``aresetn`` is low.
   They also follow the port reset through an ``aclk`` flop of the slave. An access can still be
@@ -351,12 +354,17 @@ A load is *pending* from the first cycle in which ``ld_valid`` is high while no 
 to any target, runs as follows:
 
 #. A pending load closes ``req_ready``.
-#. ``ld_ready`` rises once the engine is drained and no BIST is pending or running.
+#. ``ld_ready`` rises once the engine is drained and no BIST is pending or running: at the edge
+   after the later of the first edge that samples ``ld_valid`` high and the first edge from which
+   the engine is drained.
 #. Beats are taken while ``ld_ready`` is high. It may fall during the load while the target
    partition has no command credit.
 #. The beat with ``ld_last`` ends the load, and ``ld_ready`` falls. The next beat belongs to a new
    load, which waits for the engine to drain again.
-#. Requests reopen unless ``HOLD`` is set, a BIST is pending or another load is pending.
+#. Requests reopen unless ``HOLD`` is set, a BIST is pending or another load is pending. When
+   nothing else holds it closed and the skid buffer has room, ``req_ready`` rises at the edge that
+   takes the ``ld_last`` beat, at the edge at which a write clearing ``HOLD`` reaches ``CONTROL``,
+   and at the edge at which ``BIST_DONE`` is set.
 
 The engine is *drained* when ``req_ready`` is held closed (by ``HOLD``, a load or a BIST), the skid
 buffer and the directory stage are empty, no ROB slot is allocated, every completion FIFO is empty,
@@ -483,7 +491,8 @@ plain nets. In ``shift`` the ``clk`` port carries ``tck``.
      - out
      - 1
      - ``clk``
-     - 0 after reset and while BIST runs, 1 after it until the next start
+     - 0 after reset and while BIST runs, 1 after it until the next start; 1 again within 2,568
+       cycles of the ``bist_start`` pulse
    * - ``bist_fail``
      - out
      - 4
@@ -604,11 +613,14 @@ whose strobe is set.
 The ``STATUS`` bits mean the following:
 
 * ``DRAINED`` is 1 while the engine is drained (section Loads).
-* ``LOADING`` is 1 while a load is pending or active.
+* ``LOADING`` is 1 from the first edge that samples ``ld_valid`` high up to the edge after the
+  ``ld_last`` beat.
 * ``BIST_BUSY`` is 1 while BIST runs, from the end of the wait for the drain until every BIST
   controller has finished. It is 0 while a BIST is pending.
 * ``BIST_DONE`` is 1 from the end of a BIST until the next start or ``rst_n``.
 * ``BIST_FAIL`` is the OR of the ``BIST_FAIL`` register.
+
+Every other bit shows its state in the ``clk`` cycle whose value the read returns.
 
 An accepted BIST start clears ``BIST_DONE`` and the ``BIST_FAIL`` register. A fail bit is set no
 later than ``BIST_DONE``. ``BAD_REQUESTS`` and ``CORRUPT_WALKS`` are cleared by any write, whatever
@@ -672,7 +684,7 @@ Resets
        are kept
      - ``req_ready``, ``ld_ready`` and ``res_valid`` after the port close, and the AXI4-Lite
        readys after the slave close, up to and including the end of the core reset
-     - 8 ``clk`` cycles
+     - 8 ``clk`` cycles, with ``aclk`` running
    * - ``aresetn``
      - ``aclk``
      - the AXI4-Lite slave's handshake state, and an access in progress is dropped
@@ -713,11 +725,12 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - request and load
      - A request accepted before the load's first beat sees the old dictionary, and one accepted
        after its ``ld_last`` beat sees the new one. None is accepted in between. ``req_ready``
-       falls at most two cycles after ``ld_valid`` is first high, and the first beat waits until
-       every earlier request has been taken at the result port.
+       is low from the first edge that samples ``ld_valid`` high, so a request can still be taken
+       at that edge, and the first beat waits until every earlier request has been taken at the
+       result port.
    * - request and ``HOLD`` write
-     - ``req_ready`` falls at most two cycles after the write reaches ``CONTROL``. Every request
-       accepted before it falls is answered normally.
+     - ``req_ready`` is low from the edge at which the write reaches ``CONTROL``, so a request can
+       still be taken at that edge. Every request accepted before it falls is answered normally.
    * - ``HOLD`` and a load
      - The load runs as usual under ``HOLD``, and requests stay closed after its ``ld_last``. This
        holds as well for a ``HOLD`` that reaches ``CONTROL`` in the cycle of the ``ld_last`` beat. A
@@ -726,14 +739,15 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - BIST runs as usual under ``HOLD``, and requests stay closed after it. A ``HOLD`` cleared
        while a BIST is pending or running takes effect when it ends.
    * - BIST and traffic
-     - A BIST start closes ``req_ready`` at most two cycles after it reaches ``CONTROL``, as a
-       ``HOLD`` write does, and waits for the drain, so every accepted request is answered first.
-       BIST then owns every macro alone.
+     - As for a ``HOLD`` write, ``req_ready`` is low from the edge at which a BIST start reaches
+       ``CONTROL``, so a request can still be taken at that edge. BIST waits for the drain, so every
+       accepted request is answered first. BIST then owns every macro alone.
    * - BIST and load
      - A pending load waits for a pending or running BIST, and BIST runs first. A BIST start
        during an active load waits for its ``ld_last`` beat. The load is active from the edge at
-       which ``ld_ready`` first rises, and a start in the cycle before that edge also waits, because
-       the load leaves its wait at the same edge.
+       which ``ld_ready`` first rises. A start taken at that edge also waits, that is a write that
+       reaches ``CONTROL`` at that edge or a TAP request whose change leaves the synchronizer at the
+       edge before; a write that reaches ``CONTROL`` earlier runs first.
    * - two BIST starts
      - A start from the TAP, as it leaves the synchronizer, and one from ``CONTROL`` in the same
        ``clk`` cycle give one BIST. A start while BIST is pending or running is ignored and clears
@@ -758,6 +772,8 @@ Where two requests meet on one address or resource, the outcome is as follows.
        free, since results leave in request order.
    * - walks at one bank
      - The oldest walk wins. A losing walk asks again in the next cycle, which changes timing only.
+       Beyond the idle latencies of the specification, section Throughput, the time that a walk
+       waits for banks, contexts and credits is free; every accepted request is answered.
    * - ``DICT_SIZE`` write and a result that uses N
      - A result written into the ROB in the cycle that the write reaches ``DICT_SIZE`` takes the old
        N, and one written later takes the new N. A request in flight during the write can get

@@ -368,12 +368,14 @@ so the mean depth must stay well below ``WALKERS``.
 On an idle engine with ``res_ready`` held high, the result of a walk that reads L nodes, the bound
 read included, is taken 17 + 4L cycles after its request is accepted (33 cycles for four levels),
 and the result of a request answered at the top 11 cycles after. Requests accepted in consecutive
-cycles keep these latencies, in request order, as long as no two walks want one bank in the same
-cycle and no partition has more than four completions waiting for the top. Results leave in order,
-so a ROB slot is held for the whole life of its request. At one request per cycle each slot is
-reused every 64 cycles, and the oldest walk in flight must finish within that time. The rate
-therefore holds for walks of up to about 11 levels (17 + 4 x 11 = 61 cycles). A deeper walk stalls
-requests until it retires.
+cycles keep these latencies, except that each result is taken no earlier than the cycle after the
+one before it, as long as no two walks want one bank in the same cycle, no two requests would finish
+in the same cycle at their idle latencies, no partition has more than four completions waiting for
+the top and no partition holds more than six walks at once. Results leave in order, so a ROB slot
+is held for the whole life of its request. At one request per cycle each slot is reused every 64
+cycles, and the oldest walk in flight must finish within that time. The rate therefore holds for
+walks of up to about 11 levels (17 + 4 x 11 = 61 cycles). A deeper walk stalls requests until it
+retires.
 
 Keys that concentrate on one partition lower the rate, since one partition can complete at most
 ``WALKERS`` walks every 4D cycles.
@@ -381,10 +383,10 @@ Keys that concentrate on one partition lower the rate, since one partition can c
 The ``workload`` case measures the rate. It has N = 2,600 strings and 4,116 walked requests, with
 levels uniform over 1 to 7 (588 requests at each level, mean exactly 4.0). Request i goes to
 partition i mod 4, so each partition takes 25.0% of the walks, and the partitions hold 975, 988, 996
-and 979 nodes. The bench prints ``bounds_per_cycle`` (requests accepted per cycle from the first
-acceptance to the last, goal at least 1.0) and ``max_latency_cycles``. A bench cannot override a
-parameter, so our own rate check (``scripts/rate_check.tcl``) runs the same workload at
-``WALKERS`` 6 and at the chosen value.
+and 979 nodes. The bench prints ``bounds_per_cycle`` (requests accepted divided by the ``clk``
+cycles from the first acceptance to the last, both counted, goal at least 1.0) and
+``max_latency_cycles``. A bench cannot override a parameter, so our own rate check
+(``scripts/rate_check.tcl``) runs the same workload at ``WALKERS`` 6 and at the chosen value.
 
 .. list-table::
    :header-rows: 1
@@ -921,7 +923,8 @@ partition's reset flop, so the tester controls the reset during capture. ``rst_n
 first ``clk`` edge at which it is low, in the top and in every partition alike, so a low pulse of a
 single cycle resets the whole ``clk`` domain at that edge. The port close and the start are then the
 same edge, so a port can still take a transfer at it, and the handshake outputs are low at the next
-edge. The edge counts above and the minimum lengths below apply only while ``test_mode`` = 0.
+edge and take their usual values again from the first edge at which the pin is high. The edge counts
+above and the minimum lengths below apply only while ``test_mode`` = 0.
 
 A reset of one domain alone does the following:
 
@@ -952,9 +955,10 @@ so the port reset is active for at least one edge fewer than the pin is low in c
   clean value at the next one. The core reset starts and ends at ``aclk`` edges, so it lasts an even
   number of edges and can be one edge shorter than the port reset when that is odd. A port reset of
   three edges can therefore give a core reset of only two, while one of four always gives four. The
-  pin must therefore be low for at least five cycles, and the minimum of 8 ``clk`` cycles
-  leaves a margin of three. A command cannot reach a partition before it leaves reset, since a
-  request needs at least four cycles from the port to the partition's input flop.
+  pin must therefore be low for at least five cycles, and the minimum of 8 ``clk`` cycles, with
+  ``aclk`` running since the core reset is taken from the slave's ``aclk`` copy, leaves a margin of
+  three. A command cannot reach a partition before it leaves reset, since a request needs at least
+  four cycles from the port to the partition's input flop.
 * The AXI4-Lite slave and the TAP data register are cleared at one edge of their synchronized
   reset, the third after the pin falls. The pin must stay low until that edge, because before it
   only the raw pin holds their outputs off, so each needs three cycles. The minimum of 4 ``aclk``
