@@ -214,6 +214,10 @@ Weaknesses:
 - Signoff's ir check at the top takes the partitions' power from the partition's own run; without
   that run's report it counted the partitions at 0 mW without a warning.
 - Every timing, power and IR figure rests on typical-only macro views.
+- The core takes its reset through an `aclk` flop of the AXI4-Lite slave that has no reset, so
+  `rst_n` resets the core only while `aclk` runs; the chip must keep `aclk` running through
+  `rst_n`'s minimum length (doc/integration.rst, section Resets). The four-state reset run starts
+  every clock at power-up and does not cover a held `aclk`.
 
 ## Use
 
