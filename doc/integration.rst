@@ -194,8 +194,8 @@ follows, and the cluster must be held, or kept in reset, until it has done so:
 #. Write ``CONTROL`` with ``HOLD`` = 1. The reset has cleared ``HOLD``, so requests would otherwise
    be taken with ``DICT_SIZE`` at 0.
 #. Reload every target that a load has touched since the last complete load, because a cut load
-   leaves some of its entries unknown. If a BIST was running, or ``BIST_START`` may have been
-   written shortly before the reset, reload every target.
+   leaves some of its entries unknown. If a BIST was pending or running, or ``BIST_START`` may have
+   been written shortly before the reset, reload every target.
 #. Write ``DICT_SIZE``, ``LOAD_TARGET`` and ``LOAD_INDEX`` again, and then clear ``HOLD``.
 
 ``aresetn`` still closes the AXI4-Lite outputs from the pin, so it must reset the chip's AXI4-Lite

@@ -371,7 +371,9 @@ buffer and the directory stage are empty, no ROB slot is allocated, every comple
 the result stage (port and skid registers) is empty, every partition's ``busy`` is low as seen at
 the top after the boundary flops' delay, and no command is in flight to a partition. Every accepted
 request has then been answered and taken at the result port, so a load or BIST waits while
-``res_ready`` is held low.
+``res_ready`` is held low. Between the port close of ``rst_n`` and the start of the core reset, the
+port reset also holds ``req_ready`` closed and the ROB discards the results that it holds, so the
+engine can be drained although those requests give no result.
 
 Ports of dlu_walk
 -----------------
